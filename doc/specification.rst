@@ -1,0 +1,270 @@
+Nsanjor-RRF specification
+=========================
+
+Nsanjor-RRF is the ring fitter of the aerogel RICH detector of a forward
+particle-identification processor. Events of hits and their track seeds enter,
+four identical fitting engines find Cherenkov rings by a Hough vote and refit them
+with a weighted algebraic circle fit, and the top returns one identified result an
+event, in event order. It is built in IHP SG13G2 at 160 MHz as two levels:
+
+=============  ==========================================================  ==========================
+level          contents                                                    estimate
+=============  ==========================================================  ==========================
+``rrf_top``    event buffers, dispatcher, reorder buffer, mass assignment,  22,000 cells, 6 SRAMs
+               configuration registers and APB bridge
+``rrf_engine`` link receiver, hit store, vote generator, four accumulator   26,500 cells, 5 SRAMs,
+               banks, peak finder, refit, link transmitter                  placed four times
+=============  ==========================================================  ==========================
+
+Every SRAM is the kit's single-port ``RM_IHPSG13_1P_256x32_c2_bm_bist`` behind the
+wrapper ``rrf_sram_256x32``: 26 in all, 1.3 mm² of macro area. What is seen at the
+ports and registers, with every format and arithmetic rule, is in
+:doc:`interface`. This document gives the structure, the sizes and margins, and the
+physical plan.
+
+Clocks, resets and modes
+------------------------
+
+=========  ===========  ===========================================================
+name       value        notes
+=========  ===========  ===========================================================
+clk        6.25 ns      core clock, four times the experiment's bunch clock
+pclk       25 ns        APB clock, asynchronous to clk; feeds only the APB bridge
+                        and its synchronizers
+rst_n      active low   core reset, asynchronous assertion, released through
+                        ``rrf_reset_synchronizer`` on clk
+presetn    active low   APB reset, asynchronous assertion, released through
+                        ``rrf_reset_synchronizer`` on pclk
+func       mode         ``scan_en`` and ``test_mode`` are 0
+shift      mode         both clocks carry the 25 MHz scan clock (40 ns);
+                        ``scan_en`` and ``test_mode`` are 1, clock gates pass the
+                        clock, reset synchronizers hold their outputs inactive
+=========  ===========  ===========================================================
+
+The partition takes its reset already synchronized to clk from the top. Clock gates
+(``rrf_clock_gate`` on ``sg13g2_slgcp_1``, test enable from ``scan_en``) and
+synchronizers (``rrf_synchronizer``, two flops) are used only through their
+wrappers.
+
+Top data flow
+-------------
+
+``rrf_hit_buffer`` writes hit beats into the four hit SRAMs as two 64-bit pairs
+interleaved on beat address bit 0, 512 beats in all. Ingest at one beat a cycle and
+dispatch at one beat a cycle then fall on different pairs on alternate cycles, and a
+small skid buffer absorbs the collisions. An event keeps its first 64 beats; later
+beats are accepted and dropped up to TLAST, so the input never stalls on an over-long
+event (DR-10). ``rrf_seed_buffer`` keeps 128 seeds of two words in one SRAM.
+``rrf_descriptor_fifo`` holds each stored event's start, hit count, flags and
+sequence number until its seed is present.
+
+``rrf_dispatch`` sends whole events over one 64-bit dispatch bus with a valid and a
+ready for each engine. Its pointer moves round-robin to the next engine that can
+accept, so the order is work-conserving. Before it sends an event it reserves that
+event's reorder slot (sequence number modulo 32) and it sends nothing while the slot
+is still occupied, so results can never fill the reorder buffer ahead of the event
+that it waits for. An event of no hits takes its slot and is answered by the top
+itself.
+
+Engine results return over four result links. ``rrf_mass_id`` takes one result at a
+time, picks the ring to report, forms m² from the programmed table and compares it
+with the hypothesis bounds; it writes the four result beats into the slot in
+``rrf_reorder``'s SRAM (32 slots of eight words). ``rrf_reorder`` releases slots in
+sequence order to ``rrf_result_out``, which drives the result stream.
+
+Configuration
+~~~~~~~~~~~~~
+
+Every register lives on the clk side, in ``rrf_config_registers`` and in the engines'
+copies (written by broadcast, read back from engine 0), so each reset has one owner.
+``rrf_apb_bridge`` on pclk carries each access across ``rrf_config_cdc`` and holds
+PREADY low until it completes. The bridge returns its request to idle while the core
+is in reset, and its held address, data and direction registers have no reset and
+load only for a new request, so neither reset can repeat or corrupt an access
+(DR-13). The outcome of each reset is given in :doc:`interface`.
+
+Engine
+------
+
+``rrf_link_rx`` takes the two header beats and the hit beats. ``rrf_hit_store``
+keeps two event buffers of 128 hits in its SRAM, so that the refit of one event runs
+while the next is loaded, voted and scanned. Its single port is shared in the order
+link write, vote read, refit read, and the vote generator prefetches two hits (DR-9).
+
+``rrf_vote_generator`` walks the programmed pattern around each hit inside the
+32 x 32 window of center cells. A row of four slots costs two cycles whether its
+votes land in the window or not. The slots of a row have different center-cell
+parities, so the four votes of a row go to four different banks.
+
+Accumulator bank pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ``rrf_accumulator_bank`` owns one SRAM: center-cell parity {wy[0], wx[0]},
+word address {wy[4:1], wx[4:1]}, four 8-bit saturating radius-bin counters a word.
+A vote to a word whose increment is still in flight must see that increment.
+
+=====  ================================================================
+edge   step
+=====  ================================================================
+0      vote issued: the bank's address register loads
+1      SRAM read
+2      read data registered at the SRAM pins
+3      address compared with the previous vote; that vote's written word
+       (held in the write-data register) or the SRAM word is selected and
+       incremented with saturation
+4      word written (the limit is five cycles after issue)
+=====  ================================================================
+
+Reads fall on odd and writes on even edges, so a bank takes a vote every second
+cycle and the only word that can be in flight at a read is the previous vote's. The
+forwarding register is invalidated by reset, by a clear and by scan, so the first
+vote after a clear never takes a stale word (DR-7).
+
+``rrf_peak_finder`` reads and clears all four banks together, 256 read and 256 clear
+cycles, and keeps the best four candidates by the tie rule of :doc:`interface`. After
+reset each engine clears its four banks before it raises ``dispatch_ready`` (DR-11).
+
+Refit
+~~~~~
+
+``rrf_refit`` holds ``FIT_LANES`` lanes. A lane accumulates the weighted sums of the
+circle fit for one candidate from every hit read, into double-buffered sums, so that
+its sequential solver (multiplier, divider and square root) works on one job while
+the lane sweeps the hits for the next. Candidates are issued to free lanes as
+(candidate, pass) jobs. Every candidate runs three passes unless a pass skips,
+because a pass selects hits with the ring from before its solve: a pass that drops
+nothing does not show that the new ring meets the cut. A solve with fewer than three
+hits, a determinant below the floor, or a result out of range is skipped and flagged
+and the previous ring kept (DR-14). ``rrf_link_tx`` returns the four fitted rings.
+
+Throughput
+----------
+
+With a pattern of R rows and H hits, one engine takes about ``2*H*R`` vote cycles,
+512 scan and clear cycles and about 20 of pipeline fill; the load and the refit of
+the previous event are hidden behind them.
+
+=====================  ======  =======  ==============
+case                   rows    engine   top (4 engines)
+=====================  ======  =======  ==============
+40 hits, 10 rows       10      1,332    333
+40 hits, 12 rows       12      1,492    373
+40 hits, 16 rows       16      1,812    453
+=====================  ======  =======  ==============
+
+Full rate (at most 400 cycles a 40-hit event) is specified up to 12 pattern rows
+(48 entries). A 16-row pattern runs at about 460 cycles an event (DR-5). The refit of
+an event is 12 solves at about 150 cycles over the lanes' solvers, with a hit sweep
+a pass: about 700 cycles at three lanes, inside the 1,492-cycle window; at one lane
+the refit binds at about 460 cycles an event (DR-8).
+
+SRAM timing
+-----------
+
+At the slow corner the SRAM's clock-to-output is 5.1 ns and its address, data and
+mask hold 0.85 to 0.98 ns (0.33 to 0.46 ns at the fast corner). Three rules follow.
+Every SRAM output goes straight into a register at its pins, with no logic before
+it. Every SRAM input is driven straight from a register. Each SRAM clock pin is
+taken from a point of the tree that arrives 0.7 to 0.8 ns ahead of the registers'
+clock at the slow corner. With ``sg13g2_sdfrbpq_1`` at 0.295 ns derated
+clock-to-output, a lead of 0.63 to 0.78 ns covers the input hold without hold cells,
+and the read path keeps about 1.3 ns of slack (6.25 - 5.1 + 0.75 - setup and
+uncertainty). The lead is a stated offset of the SRAM clock pins; the 0.7 ns skew
+limit applies to the registers (DR-2, DR-3).
+
+Resets
+------
+
+The behaviour of each reset alone and together is given in :doc:`interface`. The
+minimum lengths follow from what each reset must clear:
+
+- ``rst_n``: the core-reset flag crosses to pclk through two flops (up to 3 pclk
+  periods), the bridge's request returns to idle, and that idle request crosses back
+  to clk (2 clk cycles and 1 pclk period of sampling). 8 pclk periods (200 ns) leave
+  more than a pclk period of margin. The 256-cycle bank clear runs after release and
+  is not part of the length.
+- ``presetn``: an access already taken by the clk side completes in at most 2 pclk
+  periods of synchronizer delay and a few clk cycles, which 4 pclk periods (100 ns)
+  cover.
+
+Floorplan
+---------
+
+First outline, resized from the first synthesis at 62% starting utilization at each
+level. Cell area is counted after the scan swap (14.5 um² more a flop). The
+partition's utilization is its cells and SRAMs over its core; the top's is its own
+cells and SRAMs over the area outside the partitions.
+
+====================  ===========================  =========================================
+item                  size                         place
+====================  ===========================  =========================================
+die                   about 3,000 x 2,000 um        no border: partitions reach the die edges
+partitions            about 1,480 x 820 um each     two rows of two, the north pair mirrored
+                                                    about x, pin edges facing the spine
+spine (top logic)     about 3,000 x 360 um          between the rows, across the whole width
+channels              40 um                         routing and repeaters only, one north and
+                                                    one south at the die's vertical center
+====================  ===========================  =========================================
+
+With cells of about 19 um², a partition is 0.75 mm² of cells and SRAMs, 1.21 mm² at
+62%. Above an average of about 23.9 um² a cell, 62% no longer fits in 7 mm², and
+``FIT_LANES`` is lowered. Data flows west to east along the spine: hit pins and the
+hit SRAMs at its west end with their pin edges facing the logic, the dispatcher next
+to them, the seed SRAM below the north channel's mouth, the APB bridge and
+configuration registers above the south channel's mouth, and the reorder SRAM, mass
+assignment and result pins at its east end. Every link between the spine and a
+partition is a short drop across the partition's edge, so no top net crosses a
+partition. The north channel carries the seeds, the south one the APB, clocks,
+resets and scan (about 125 nets against about 166 vertical Metal2 and Metal4
+tracks). Inside a partition the four accumulator SRAMs form a 2 x 2 group whose pin
+edges face the channel of the bank pipelines, with the vote generator beside it,
+and the hit store faces the refit lanes near the pin edge. SRAMs are never rotated by
+90 degrees.
+
+Clock tree
+----------
+
+``clk`` enters on the south edge at the channel's mouth, runs up the south channel to
+the spine's center and is spread along the spine to the partitions' clock pins at
+the middle of their pin edges. Insertion delay is at most 3.0 ns within a partition
+and at most 5.1 ns from the block's clock pin to any sink; the skew over all
+registers of the block, measured flat, is at most 0.7 ns, because the readout and
+trigger neighbours exchange data with the block unretimed. The top's tree is
+balanced against the latency that the partition's timing view reports. SRAM clock
+pins are joined to the tree after it is built, at the point that gives their lead.
+
+Power grid
+----------
+
+The partition's grid is Metal1 rails, Metal5 straps and TopMetal1 straps, with its
+supply pins on TopMetal1. The top's grid is Metal1 rails and TopMetal1 straps in the
+spine and TopMetal2 straps over the whole die, joined to the partitions' TopMetal1
+pins by vias alone, with no ring. The SRAMs' supply pins are upright Metal4 stripes
+(VDD on the lower 38.8 um, VDDARRAY from 45.5 um up, VSS full height), so at both
+levels every SRAM is crossed by Metal5 straps with a VDD strap in each band for each
+orientation (DR-4). A TopMetal2 line wider than 5 um keeps 5 um to its neighbour
+where they run side by side for over 50 um. The 2% static drop is shared: 1.0%
+inside a partition and 1.0% at the top, since the drops of the levels add.
+Partitions route signals on Metal1 to Metal5; the top routes signals up to
+TopMetal1 and puts only supply on TopMetal2.
+
+Scan
+----
+
+Mux-D scan flops are swapped in after the floorplan and stitched by location after
+global placement. Each engine has four chains and the top three clk chains and one
+pclk chain; all reach ``scan_in`` and ``scan_out`` at the top (chain numbers in
+:doc:`interface`). No chain mixes clk and pclk, no chain ends on a synchronizer's
+first stage, and no chain is longer than 3,000 flops.
+
+Kit-update ECO
+--------------
+
+The frozen design uses the whole library in synthesis and timing repair. Hold repair
+uses ``sg13g2_buf_2`` and larger only, never delay cells or ``sg13g2_buf_1``, so that
+no hold fix has to be rebuilt at twice its area when the update removes them. The
+ECO builds the updated kit views at build time, replaces every banned instance in
+place, legalizes with all other cells locked, repairs timing and reroutes only the
+touched nets. The engine is changed once and its new views serve all four
+placements. The frozen design keeps its placement whitespace spread evenly and
+closes with setup margin that the 12% wire load can use.
