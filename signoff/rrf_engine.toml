@@ -23,3 +23,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched by the layout flow"
+
+# port budgets of the partition, derived from the top's floorplan in doc/partition_budgets.rst
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 1.2]
+output_ns = [0.0, 1.2]

@@ -29,3 +29,15 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched by the layout flow"
+
+# scan ports in shift mode, the project's own budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]

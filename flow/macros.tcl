@@ -1,0 +1,105 @@
+set input_db $::env(FLOW_BUILD)/1_floorplan.odb
+source flow/open.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+set sram [[ord::get_db] findMaster $sram_master]
+set sram_width [expr {double([$sram getWidth]) / $dbu}]
+set sram_height [expr {double([$sram getHeight]) / $dbu}]
+
+proc srams_matching {pattern} {
+    global block sram_master
+    lsort [lmap inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $sram_master || ![string match $pattern [$inst getName]]} continue
+        $inst getName
+    }]
+}
+
+proc place_sram {name x y orientation} {
+    global block site_width
+    set x [expr {round($x / $site_width) * $site_width}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    [$block findInst $name] setPlacementStatus FIRM
+}
+
+if {$level eq "rrf_engine"} {
+    # accumulator banks: a 2 x 2 group in the south-west corner, pin edges facing
+    # the channel between the rows where the four bank pipelines sit
+    set banks [srams_matching $bank_pattern]
+    if {[llength $banks] != 4} {
+        error "expected 4 accumulator SRAMs, found [llength $banks]: $banks"
+    }
+    set column_step [expr {$sram_width + 2 * $macro_halo}]
+    set upper_row [expr {$sram_height + $bank_channel}]
+    foreach name $banks slot {{0 0 MX} {1 0 MX} {0 1 R0} {1 1 R0}} {
+        lassign $slot column row orientation
+        place_sram $name [expr {$column * $column_step}] [expr {$row * $upper_row}] $orientation
+    }
+
+    # hit store against the pin edge at the east end, pins facing the refit lanes below it
+    set hit_store [srams_matching $hit_store_pattern]
+    if {[llength $hit_store] != 1} {
+        error "expected one hit store SRAM, found [llength $hit_store]: $hit_store"
+    }
+    place_sram [lindex $hit_store 0] [expr {$die_width - $sram_width}] [expr {$die_height - $sram_height}] R0
+} else {
+    set engine [[ord::get_db] findMaster $engine_master]
+    set engine_width [expr {double([$engine getWidth]) / $dbu}]
+    set engine_height [expr {double([$engine getHeight]) / $dbu}]
+    set spine_bottom $engine_height
+    set spine_top [expr {$die_height - $engine_height}]
+
+    # hit buffer SRAMs at the west end, pin edges facing the hit logic: either two
+    # rows with that logic between them, or one row on the spine's south side
+    set hit_buffers [srams_matching $hit_buffer_pattern]
+    if {[llength $hit_buffers] != 4} {
+        error "expected 4 hit buffer SRAMs, found [llength $hit_buffers]: $hit_buffers"
+    }
+    set column_step [expr {$sram_width + 2 * $macro_halo}]
+    if {$hit_buffer_arrangement eq "stack"} {
+        set slots [list [list 0 $spine_bottom MX] [list 1 $spine_bottom MX] \
+            [list 0 [expr {$spine_top - $sram_height}] R0] [list 1 [expr {$spine_top - $sram_height}] R0]]
+        set hit_end [expr {2 * $column_step}]
+    } else {
+        set slots [lmap column {0 1 2 3} {list $column $spine_bottom MX}]
+        set hit_end [expr {4 * $column_step}]
+    }
+    foreach name $hit_buffers slot $slots {
+        lassign $slot column y orientation
+        place_sram $name [expr {$column * $column_step}] $y $orientation
+    }
+
+    # seed SRAM below the north channel's mouth, or just east of a single row of hit
+    # buffers that reaches under it
+    set seed [srams_matching $seed_pattern]
+    if {[llength $seed] != 1} {
+        error "expected one seed SRAM, found [llength $seed]: $seed"
+    }
+    set seed_x [expr {$engine_width + ($channel_width - $sram_width) / 2}]
+    if {$hit_buffer_arrangement ne "stack"} {
+        set seed_x [expr {max($seed_x, $hit_end)}]
+    }
+    place_sram [lindex $seed 0] $seed_x [expr {$spine_top - $sram_height}] R0
+
+    # reorder SRAM at the east end, beside the result pins
+    set reorder [srams_matching $reorder_pattern]
+    if {[llength $reorder] != 1} {
+        error "expected one reorder SRAM, found [llength $reorder]: $reorder"
+    }
+    place_sram [lindex $reorder 0] [expr {$die_width - $sram_width}] $spine_bottom MX
+}
+
+set unplaced [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [$inst isPlaced]} continue
+    $inst getName
+}]
+if {[llength $unplaced]} {
+    error "macros left unplaced: $unplaced"
+}
+
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+write_db $build/2_macros.odb

@@ -1,0 +1,78 @@
+set level $::env(FLOW_LEVEL)
+set build $::env(FLOW_BUILD)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set engine_master rrf_engine
+set engine_views $::env(FLOW_ENGINE_VIEWS)
+
+# libraries
+set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $sram_views/lib/${sram_master}_slow_1p08V_125C.lib]
+set corner_libs [dict create \
+    slow [list sg13g2_stdcell_slow_1p08V_125C.lib ${sram_master}_slow_1p08V_125C.lib] \
+    typ [list sg13g2_stdcell_typ_1p20V_25C.lib ${sram_master}_typ_1p20V_25C.lib] \
+    fast [list sg13g2_stdcell_fast_1p32V_m40C.lib ${sram_master}_fast_1p32V_m55C.lib]]
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set sdc constraints/${level}_func.sdc
+
+# floorplan
+set target_utilization 0.62
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set engine_width [expr {3320 * $site_width}]
+set channel_width [expr {83 * $site_width}]
+set signal_layers Metal2-Metal5
+if {$level eq "rrf_top"} {
+    set signal_layers Metal2-TopMetal1
+}
+
+# scan swap: each plain flop and its mux-d twin
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_flops {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1}
+
+# macros
+set macro_halo 10.0
+set bank_channel 100.0
+set hit_channel 60.0
+set hit_buffer_arrangement stack
+set bank_pattern {*bank*}
+set hit_store_pattern {*hit_store*}
+set hit_buffer_pattern {*hit_buffer*}
+set seed_pattern {*seed*}
+set reorder_pattern {*reorder*}
+
+# pins
+set pin_layers_vertical {Metal2 Metal4}
+set pin_layers_horizontal {Metal3}
+
+# power grid
+set rail_width 0.44
+set topmetal1_width 2.2
+set topmetal1_pitch 75.6
+set topmetal1_spacing 8.0
+set topmetal1_offset 13.6
+set sram_strap_width 2.0
+set sram_strap_pitch 25.0
+set sram_strap_offset 5.0
+set topmetal2_width 4.0
+set topmetal2_spacing 5.0
+set topmetal2_pitch 50.0
+set topmetal2_offset 10.0
+
+# placement
+set place_density 0.70
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# scan chains
+set max_chain_length 3000
+set engine_chains 4
+set top_clk_chains {16 17 18}
+set top_pclk_chains {19}
+set synchronizer_first_stage {*.first_stage*}
