@@ -1,0 +1,33 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+PYTHON ?= python3
+
+include tools/flow.mk
+include model/model.mk
+
+.PHONY: help test vectors ci-flow early clean
+
+help:
+	@echo "make test       sign-off of design and bench at both levels (what CI runs first)"
+	@echo "make vectors    regenerate tb/vectors from the reference model"
+	@echo "make model      run the Murphi models (outside CI)"
+	@echo "make ci-flow    both levels synthesized and placed at full size"
+	@echo "make early      constraints of both placed levels ('signoff run --early')"
+
+vectors:
+	$(PYTHON) model/gen_vectors.py --check
+	$(PYTHON) model/gen_vectors.py
+
+test:
+	signoff run signoff/rrf_top.toml --only lock,design,bench --out build/signoff-test/rrf_top
+	signoff run signoff/rrf_engine.toml --only lock,design,bench --out build/signoff-test/rrf_engine
+
+clean:
+	rm -rf build/*
+
+ci-flow: place-engine views-engine place-top
+
+early: $(ENGINE_PLACED_DEF) $(TOP_PLACED_DEF) views-engine
+	signoff run signoff/rrf_engine.toml --early $(ENGINE_PLACED_DEF) --out build/signoff-early/rrf_engine
+	signoff run signoff/rrf_top.toml --early $(TOP_PLACED_DEF) --out build/signoff-early/rrf_top
