@@ -9,7 +9,7 @@ include model/model.mk
 .PHONY: help test vectors ci-flow early clean
 
 help:
-	@echo "make test       sign-off of design and bench at both levels (what CI runs first)"
+	@echo "make test       sign-off of design, bench and mutants (what CI runs first)"
 	@echo "make vectors    regenerate tb/vectors from the reference model"
 	@echo "make model      run the Murphi models (outside CI)"
 	@echo "make ci-flow    both levels synthesized and placed at full size"
@@ -20,7 +20,7 @@ vectors:
 	$(PYTHON) model/gen_vectors.py
 
 test:
-	signoff run signoff/rrf_top.toml --only lock,design,bench --out build/signoff-test/rrf_top
+	signoff run signoff/rrf_top.toml --only lock,design,bench,mutants --out build/signoff-test/rrf_top
 	signoff run signoff/rrf_engine.toml --only lock,design,bench --out build/signoff-test/rrf_engine
 
 clean:

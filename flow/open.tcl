@@ -6,11 +6,22 @@ read_lef $sram_views/lef/$sram_master.lef
 if {$level eq "rrf_top"} {
     read_lef $engine_views/$engine_master.lef
 }
-foreach lib $slow_libs {
-    read_liberty $lib
+
+# the slow corner alone up to placement, slow and fast from the clock tree on
+if {![info exists timing_corners]} {
+    set timing_corners slow
 }
-if {$level eq "rrf_top"} {
-    read_liberty $engine_views/${engine_master}_slow.lib
+if {[llength $timing_corners] > 1} {
+    define_corners {*}$timing_corners
+}
+foreach corner $timing_corners {
+    set scene [expr {[llength $timing_corners] > 1 ? [list -corner $corner] : {}}]
+    lassign [dict get $corner_libs $corner] cell_lib macro_lib
+    read_liberty {*}$scene $platform/lib/$cell_lib
+    read_liberty {*}$scene $sram_views/lib/$macro_lib
+    if {$level eq "rrf_top"} {
+        read_liberty {*}$scene $engine_views/${engine_master}_$corner.lib
+    }
 }
 
 if {[info exists input_db]} {

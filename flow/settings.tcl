@@ -7,8 +7,6 @@ set engine_master rrf_engine
 set engine_views $::env(FLOW_ENGINE_VIEWS)
 
 # libraries
-set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $sram_views/lib/${sram_master}_slow_1p08V_125C.lib]
 set corner_libs [dict create \
     slow [list sg13g2_stdcell_slow_1p08V_125C.lib ${sram_master}_slow_1p08V_125C.lib] \
     typ [list sg13g2_stdcell_typ_1p20V_25C.lib ${sram_master}_typ_1p20V_25C.lib] \
@@ -21,7 +19,7 @@ set target_utilization 0.62
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
-set engine_width [expr {3320 * $site_width}]
+set engine_width [expr {3096 * $site_width}]
 set channel_width [expr {83 * $site_width}]
 set signal_layers Metal2-Metal5
 if {$level eq "rrf_top"} {
@@ -69,6 +67,19 @@ set topmetal2_offset 10.0
 # placement
 set place_density 0.70
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# clock tree
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_fanout 8
+set clock_skew 0.15
+set sram_lead 0.75
+set sram_lead_window {0.70 0.80}
+set sram_clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# timing repair
+set hold_barred {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set hold_margin 0.05
+set setup_margin 0.05
 
 # scan chains
 set max_chain_length 3000

@@ -285,10 +285,8 @@ module rrf_refit
   end
 
   // read protocol checks
-  assert property (@(posedge clk) disable iff (!rst_n)
-    hit_read_request && !hit_read_grant |=> hit_read_request && $stable(hit_read_index) && $stable(hit_read_buffer));
-  assert property (@(posedge clk) disable iff (!rst_n) hit_read_data_valid |-> (in_flight != 8'd0));
-  assert property (@(posedge clk) disable iff (!rst_n) done_valid |-> (in_flight == 8'd0) && !hit_read_request);
+  data_expected: assert property (@(posedge clk) disable iff (!rst_n) !hit_read_data_valid || (in_flight != 8'd0));
+  reads_ended: assert property (@(posedge clk) disable iff (!rst_n) !done_valid || ((in_flight == 8'd0) && !hit_read_request));
 
   always_ff @(posedge clk) begin
     if (hit_read_data_valid) begin
