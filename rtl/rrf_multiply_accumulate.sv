@@ -46,7 +46,7 @@ module rrf_multiply_accumulate (
   logic [79:0] addend;
   logic [79:0] base;
 
-  // operand stage
+  // stage valid bits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
@@ -59,6 +59,7 @@ module rrf_multiply_accumulate (
     end
   end
 
+  // operand stage
   always_ff @(posedge clk) begin
     a_chunk <= a_operand;
     b_chunk <= b_operand;
