@@ -133,35 +133,35 @@ Result stream
 Every stored event, empty ones included, gives exactly one result packet of four
 beats, in sequence order. ``m_result_tlast`` is high on beat 3.
 
-====  ======  ===============  ==========================================================
-beat  bits    name             meaning
-====  ======  ===============  ==========================================================
-0     15:0    sequence         the event's sequence number
-0     31:16   track            seed word 1 bits 31:16
-0     47:32   momentum         seed word 1 bits 15:0
-0     55:48   flags            bit 0 hit overflow, 1 seed length, 2 empty event, 3 no ring
-0     63:56   stored_hits      hits stored for the event, 0 to 128
-1     3:0     particle         hypothesis 0 to 3, 4'hE no match, 4'hF no ring
-1     5:4     ring_index       candidate reported (0 when none)
-1     6       ring_found       1 when a valid candidate is reported
-1     7                        zero
-1     15:8    ring_hits        hits kept by the reported ring
-1     47:16   mass_squared     m², signed, MeV², zero when particle is 4'hF
-1     63:48                    zero
-2     13:0    center_x         reported ring, signed, 1/16 pixel
-2     27:14   center_y         reported ring, signed, 1/16 pixel
-2     38:28   radius           reported ring, unsigned, 1/16 pixel
-2     46:39   peak_count       votes of the candidate's peak
-2     48:47   bin              radius bin of the candidate's peak
-2     50:49   passes           refit passes completed, 0 to 3
-2     51      skipped          a refit pass was skipped
-2     63:52                    zero
-3     31:0    candidate_hits   hits kept by candidate c in bits 8c+7:8c
-3     35:32   candidate_valid  bit c for candidate c
-3     39:36   candidate_skip   bit c for candidate c
-3     47:40   candidate_passes passes of candidate c in bits 2c+41:2c+40
-3     63:48                    zero
-====  ======  ===============  ==========================================================
+====  ======  =================  ==========================================================
+beat  bits    name               meaning
+====  ======  =================  ==========================================================
+0     15:0    sequence           the event's sequence number
+0     31:16   track              seed word 1 bits 31:16
+0     47:32   momentum           seed word 1 bits 15:0
+0     55:48   flags              bit 0 hit overflow, 1 seed length, 2 empty event, 3 no ring
+0     63:56   stored_hits        hits stored for the event, 0 to 128
+1     3:0     particle           hypothesis 0 to 3, 4'hE no match, 4'hF no ring
+1     5:4     ring_index         candidate reported (0 when none)
+1     6       ring_found         1 when a valid candidate is reported
+1     7                          zero
+1     15:8    ring_hits          hits kept by the reported ring
+1     47:16   mass_squared       m², signed, MeV², zero when particle is 4'hF
+1     63:48                      zero
+2     13:0    center_x           reported ring, signed, 1/16 pixel
+2     27:14   center_y           reported ring, signed, 1/16 pixel
+2     38:28   radius             reported ring, unsigned, 1/16 pixel
+2     46:39   peak_count         votes of the candidate's peak
+2     48:47   bin                radius bin of the candidate's peak
+2     50:49   passes             refit passes completed, 0 to 3
+2     51      skipped            a refit pass was skipped
+2     63:52                      zero
+3     31:0    candidate_hits     hits kept by candidate c in bits 8c+7:8c
+3     35:32   candidate_valid    bit c for candidate c
+3     39:36   candidate_skip     bit c for candidate c
+3     47:40   candidate_passes   passes of candidate c in bits 2c+41:2c+40
+3     63:48                      zero
+====  ======  =================  ==========================================================
 
 Beat 2 is zero when no candidate is valid. ``no ring`` (flag bit 3) is set exactly
 when ``particle`` is 4'hF. An empty event has flag bit 2 and bit 3 set, particle

@@ -7,14 +7,16 @@ four identical fitting engines find Cherenkov rings by a Hough vote and refit th
 with a weighted algebraic circle fit, and the top returns one identified result an
 event, in event order. It is built in IHP SG13G2 at 160 MHz as two levels:
 
-=============  ==========================================================  ==========================
-level          contents                                                    estimate
-=============  ==========================================================  ==========================
-``rrf_top``    event buffers, dispatcher, reorder buffer, mass assignment,  22,000 cells, 6 SRAMs
-               configuration registers and APB bridge
-``rrf_engine`` link receiver, hit store, vote generator, four accumulator   26,500 cells, 5 SRAMs,
-               banks, peak finder, refit, link transmitter                  placed four times
-=============  ==========================================================  ==========================
+================  ================================================  ========================
+level             contents                                          estimate
+================  ================================================  ========================
+``rrf_top``       event buffers, dispatcher, reorder buffer,        22,000 cells, 6 SRAMs
+                  mass assignment, configuration registers and
+                  APB bridge
+``rrf_engine``    link receiver, hit store, vote generator, four    26,500 cells, 5 SRAMs,
+                  accumulator banks, peak finder, refit, link       placed four times
+                  transmitter
+================  ================================================  ========================
 
 Every SRAM is the kit's single-port ``RM_IHPSG13_1P_256x32_c2_bm_bist`` behind the
 wrapper ``rrf_sram_256x32``: 26 in all, 1.3 mm² of macro area. What is seen at the
@@ -65,6 +67,11 @@ event's reorder slot (sequence number modulo 32) and it sends nothing while the 
 is still occupied, so results can never fill the reorder buffer ahead of the event
 that it waits for. An event of no hits takes its slot and is answered by the top
 itself.
+
+Every link between the spine and a partition passes a register slice placed beside
+that partition's pin edge (dispatch, results, configuration broadcast and read-back),
+and each partition takes its reset from a synchronizer of its own there, so that the
+partition's port budgets hold across the 3,000 um spine.
 
 Engine results return over four result links. ``rrf_mass_id`` takes one result at a
 time, picks the ring to report, forms m² from the programmed table and compares it
@@ -137,6 +144,37 @@ nothing does not show that the new ring meets the cut. A solve with fewer than t
 hits, a determinant below the floor, or a result out of range is skipped and flagged
 and the previous ring kept (DR-14). ``rrf_link_tx`` returns the four fitted rings.
 
+Protocol rules
+~~~~~~~~~~~~~~
+
+The two Murphi models of :doc:`models` hold only under the rules below, which the
+RTL keeps.
+
+- An event's reorder slot is its sequence number modulo 32, and the sequence number
+  travels with the event through the engine and back unchanged.
+- The dispatcher reserves the slot before the event's first beat, and starts no
+  event, with or without hits, while that slot is in use. At most 32 events are in
+  flight between the dispatcher and the reorder buffer, besides the one in the
+  result output stage.
+- The round-robin pointer skips engines that are clearing their banks or whose two
+  event buffers are both taken; events of no hits leave it where it is.
+- An engine keeps each event's header with that event's half of the hit store, so
+  that the event being refitted keeps its tag while the next header is loaded.
+- The reorder SRAM's single port serves one transfer at a time: the beats of one
+  result, one answer to an empty event, or one release read. A slot is filled when
+  the last beat of its result is written and free again when its release read ends.
+- A bank issues only on even edges of its phase, and the peak scan's reads pass
+  through the same compare and select as votes, so the scan may follow the last vote
+  directly.
+- Every clear write loads zero into the write-data register and clears the forward
+  valid bit in the same cycle, and the first vote after a scan is issued no earlier
+  than the scan's last clear write.
+- The forward valid bit is reset by ``rst_n``; after reset the bank writes zero to
+  every word and takes no vote until the last of these writes.
+- Write cycles keep the SRAM's read enable low, so that its output holds the read
+  word through the write edge at which the read-data register samples it, despite
+  the SRAM clock lead.
+
 Throughput
 ----------
 
@@ -157,6 +195,28 @@ Full rate (at most 400 cycles a 40-hit event) is specified up to 12 pattern rows
 an event is 12 solves at about 150 cycles over the lanes' solvers, with a hit sweep
 a pass: about 700 cycles at three lanes, inside the 1,492-cycle window; at one lane
 the refit binds at about 460 cycles an event (DR-8).
+
+Sizing
+------
+
+``FIT_LANES`` is set once from the first synthesis, to the value that brings the
+partition nearest its estimate of 26,500 cells:
+
+=====  ==================  ==============  ==============================
+lanes  partition, cells    die at 62%      workload, cycles an event
+=====  ==================  ==============  ==============================
+3      50,258              8.05 mm²        360
+2      39,545              6.94 mm²        not run
+1      29,303              6.05 mm²        362
+=====  ==================  ==============  ==============================
+
+The lane count is 1. At three lanes the die misses the 7 mm² outline. The refit's
+solver takes 113 cycles a solve, so at one lane the twelve solves of a 40-hit event
+(about 1,400 cycles) stay hidden behind the next event's vote and scan (about 1,475
+cycles). The partition is 29,303 cells, 11% over its estimate, of which the refit is
+about 16,100; the top is 17,060 cells against its estimate of 22,000. Counts are from
+the synthesis of the commit that the README names; the first synthesis and its
+counts by unit are in the runs record of the first synthesis.
 
 SRAM timing
 -----------
@@ -190,25 +250,28 @@ minimum lengths follow from what each reset must clear:
 Floorplan
 ---------
 
-First outline, resized from the first synthesis at 62% starting utilization at each
-level. Cell area is counted after the scan swap (14.5 um² more a flop). The
-partition's utilization is its cells and SRAMs over its core; the top's is its own
-cells and SRAMs over the area outside the partitions.
+The outline is sized from the synthesis at 62% starting utilization at each level.
+Cell area is counted after the scan swap (14.5 um² more a flop). The partition's
+utilization is its cells and SRAMs over its core; the top's is its own cells and
+SRAMs over the area outside the partitions. The plan's first outline and the outline
+as built at one fit lane:
 
-====================  ===========================  =========================================
-item                  size                         place
-====================  ===========================  =========================================
-die                   about 3,000 x 2,000 um        no border: partitions reach the die edges
-partitions            about 1,480 x 820 um each     two rows of two, the north pair mirrored
-                                                    about x, pin edges facing the spine
-spine (top logic)     about 3,000 x 360 um          between the rows, across the whole width
-channels              40 um                         routing and repeaters only, one north and
-                                                    one south at the die's vertical center
-====================  ===========================  =========================================
+====================  ======================  =========================  ==========================================
+item                  plan                    as built                   place
+====================  ======================  =========================  ==========================================
+die                   3,000 x 2,000 um        3,012.0 x 2,007.2 um,      no border: partitions reach the die edges
+                                              6.05 mm², 1.50:1
+partitions            1,480 x 820 um each     1,486.1 x 835.4 um each    two rows of two, the north pair mirrored
+                                                                         about x, pin edges facing the spine
+spine (top logic)     3,000 x 360 um          3,012.0 x 336.4 um         between the rows, across the whole width
+channels              40 um                   39.84 um                   routing and repeaters only, one north and
+                                                                         one south at the die's vertical center
+====================  ======================  =========================  ==========================================
 
-With cells of about 19 um², a partition is 0.75 mm² of cells and SRAMs, 1.21 mm² at
+The partition's width is 3,096 placement sites, chosen so that both levels start at
+62% and the die comes out 3:2. With cells of about 19 um², a partition is 0.75 mm² of cells and SRAMs, 1.21 mm² at
 62%. Above an average of about 23.9 um² a cell, 62% no longer fits in 7 mm², and
-``FIT_LANES`` is lowered. Data flows west to east along the spine: hit pins and the
+``FIT_LANES`` is lowered (see `Sizing`_). Data flows west to east along the spine: hit pins and the
 hit SRAMs at its west end with their pin edges facing the logic, the dispatcher next
 to them, the seed SRAM below the north channel's mouth, the APB bridge and
 configuration registers above the south channel's mouth, and the reorder SRAM, mass
