@@ -6,7 +6,7 @@ PYTHON ?= python3
 include tools/flow.mk
 include model/model.mk
 
-.PHONY: help test vectors ci-flow early clean
+.PHONY: help test vectors ci-flow early clean picture
 
 help:
 	@echo "make test       sign-off of design, bench and mutants (what CI runs first)"
@@ -31,3 +31,11 @@ ci-flow: place-engine views-engine place-top
 early: $(ENGINE_PLACED_DEF) $(TOP_PLACED_DEF) views-engine
 	signoff run signoff/rrf_engine.toml --early $(ENGINE_PLACED_DEF) --out build/signoff-early/rrf_engine
 	signoff run signoff/rrf_top.toml --early $(TOP_PLACED_DEF) --out build/signoff-early/rrf_top
+
+# the README's layout picture, from the top's last layout
+PICTURE_DEF ?= $(TOP_PLACED_DEF)
+doc/layout.png: flow/readme_picture.tcl
+	FLOW_LEVEL=rrf_top FLOW_BUILD=$(TOP_DIR) FLOW_ENGINE_VIEWS=$(ENGINE_VIEWS) PICTURE_DEF=$(PICTURE_DEF) PICTURE_OUT=$@ \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/readme_picture.tcl > build/readme_picture.log 2>&1
+
+picture: doc/layout.png
