@@ -45,7 +45,7 @@ CI, and the kit-update ECO. A first routed partition exists outside the landed f
 (slow-corner WNS +0.58 ns, hold +0.20 ns slow and +0.07 ns fast, register skew
 0.09 ns, one SRAM clock lead at 0.696 ns against 0.70 to 0.80 ns); its stages are not
 landed yet. The locked cell limits are twice the statement of work's estimates; this
-is listed in `signoff/pending`. The bench's 16-row figure reads about 10% short
+is listed in `signoff/pending`. A known RTL fault, found by a bench case that has not landed yet: with a one-row pattern and events of one to three hits sent back to back, an engine can finish voting a new event before its peak scan of the previous event has cleared the banks, so later results carry stale counts and the block then stops returning results (peak finder assertion `scan_idle_at_votes_done`). The landed runs do not reach it. The bench's 16-row figure reads about 10% short
 because its window ends on a group of four results (runs/fit_lanes.rst).
 
 ## Building and testing
