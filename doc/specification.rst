@@ -169,6 +169,9 @@ RTL keeps.
 - Every clear write loads zero into the write-data register and clears the forward
   valid bit in the same cycle, and the first vote after a scan is issued no earlier
   than the scan's last clear write.
+- A vote pass ends only while the peak finder is idle. A short pass (few hits times
+  pattern rows) can otherwise end while the previous event's scan still drains or
+  merges, and its end would go unseen, leaving its votes in the banks.
 - The forward valid bit is reset by ``rst_n``; after reset the bank writes zero to
   every word and takes no vote until the last of these writes.
 - Write cycles keep the SRAM's read enable low, so that its output holds the read

@@ -77,6 +77,7 @@ module rrf_engine (
 
   // banks and scan
   logic                 banks_free;
+  logic                 scan_idle;
   logic                 banks_cleared;
   logic                 scan_read;
   logic                 scan_clear;
@@ -177,6 +178,7 @@ module rrf_engine (
     .event_cell_y(seed_position[vote_buffer][15:10]),
     .event_hit_count(event_tag[vote_buffer][23:16]),
     .banks_free(banks_free),
+    .scan_idle(scan_idle),
     .vote_buffer(vote_buffer),
     .event_taken(event_taken),
     .votes_done(votes_done),
@@ -214,6 +216,7 @@ module rrf_engine (
     .votes_buffer(vote_buffer),
     .bank_busy(bank_busy),
     .banks_free(banks_free),
+    .scan_idle(scan_idle),
     .banks_cleared(banks_cleared),
     .scan_read(scan_read),
     .scan_clear(scan_clear),

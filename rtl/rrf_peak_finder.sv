@@ -10,6 +10,7 @@ module rrf_peak_finder
   input  logic              votes_buffer,
   input  logic [3:0]        bank_busy,
   output logic              banks_free,
+  output logic              scan_idle,
   output logic              banks_cleared,
 
   output logic              scan_read,
@@ -135,6 +136,10 @@ module rrf_peak_finder
 
   assign banks_cleared = (state != CLEAR);
   assign banks_free = (state == IDLE) || (state == DRAIN) || (state == MERGE);
+
+  // a short vote pass can finish while the last scan still drains or merges,
+  // so the vote generator holds its votes_done until the scan is idle
+  assign scan_idle = (state == IDLE);
 
   // read and clear each word in turn
   assign scan_read = (state == SCAN) && !step[0];

@@ -12,6 +12,7 @@ module rrf_vote_generator
   input  logic [5:0]           event_cell_y,
   input  logic [7:0]           event_hit_count,
   input  logic                 banks_free,
+  input  logic                 scan_idle,
   output logic                 vote_buffer,
   output logic                 event_taken,
   output logic                 votes_done,
@@ -63,7 +64,7 @@ module rrf_vote_generator
   // event hand-over
   assign event_taken = (state == WAIT_EVENT) && buffer_loaded[vote_buffer];
   assign votes_done = (state == RUN) && (fetch_index == event_hit_count) && (in_flight == 2'd0)
-    && (prefetch_count == 2'd0) && !current_valid && !row_valid && (vote_valid == 4'd0);
+    && (prefetch_count == 2'd0) && !current_valid && !row_valid && (vote_valid == 4'd0) && scan_idle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
