@@ -27,42 +27,45 @@ First review
      - No border, top supply on TopMetal2 over the partitions with no ring; about
        3,000 x 2,000 um die, 1,480 x 820 um partitions, 360 um spine; area counted
        after the scan swap.
-     - floorplan check in CI (utilization at each level); first floorplan's run
-       record in ``runs/``
+     - ``checks/floorplan_check.tcl`` in CI (utilization at each level); the
+       placement records in ``runs/`` (full-size placement, two-lanes outline)
    * - DR-2
      - An SRAM clock lead of 0.3 to 0.5 ns left 1,040 SRAM input pins 0.13 to
        0.45 ns short of hold at the slow corner.
      - high
      - SRAM clock lead of 0.7 to 0.8 ns at the slow corner; the 0.7 ns skew limit
        applies to registers.
-     - clock script (lead, insertion, register skew, flat); sign-off hold at slow
-       and fast; hold-cell area script (open, see ``signoff/pending``)
+     - the clock figures script (SRAM lead, insertion and register skew, flat, at
+       every corner); sign-off hold at slow and fast; ``checks/hold_area.tcl``
    * - DR-3
      - The kit update turns each delay cell into about four ``sg13g2_buf_2``,
        2.1% of cell area against the 2% limit.
      - high
      - Hold repair with ``sg13g2_buf_2`` and larger only; the SRAM lead removes
        SRAM-pin hold.
-     - hold-cell area script on the frozen and the ECO databases (open)
+     - ``checks/hold_area.tcl`` on the frozen and the ECO databases (the ECO
+       database not built yet)
    * - DR-4
      - A die-wide TopMetal2 pitch misses the SRAMs' 38.8 um VDD band in about half
        of placements.
      - medium
      - Metal5 straps over every SRAM at both levels, with a VDD strap in each band
        for each orientation.
-     - sign-off grid and IR drop at both levels (open)
+     - sign-off grid and IR drop at both levels (not run yet)
    * - DR-5
      - A 48-offset annulus needs 16 rows, about 460 cycles an event against 400.
      - high
      - Pattern store of 16 rows of four enabled slots; full rate specified up to
        12 rows.
-     - ``test=workload`` (``cycles_per_event``), ``test=rows16``
+     - ``test=workload`` (``FIGURE cycles_per_event``, case workload at 12 rows);
+       ``test=rows16`` (case rows16, figure printed, held to no bar)
    * - DR-6
      - The link had no way to mark an empty upper hit, so a 39-hit event was fitted
        with 40 hits.
      - medium
      - A second header beat carries tag, hit count and flags.
-     - ``test=directed`` (events of 1, 39 and 127 hits)
+     - ``test=directed`` (case directed: events of 1, 39 and 127 hits, last
+       beats with ``tkeep`` 8'h01, 8'h11 and 8'hF0)
    * - DR-7
      - With the write four cycles after the read, a vote to the word of the vote
        before lost that vote's increment; the first vote after a clear could take
@@ -71,55 +74,65 @@ First review
      - Issue at the address load, read at +1, write at +4, reads on odd and writes
        on even edges; forwarding from the previous vote's write-data register,
        invalidated by reset, clear and scan.
-     - bank pipeline model (``make model``); ``test=directed`` (back-to-back
-       votes to one word, same and different bins; first vote after a clear)
+     - bank pipeline model (``make model``); ``test=directed`` (case directed:
+       back-to-back votes to one word in the same and in different bins, eight
+       identical events); ``test=counterexamples`` (cases bank and bank_rows,
+       B1 to B4); ``test=short_events`` (the end of a short vote pass waits for the
+       peak finder to be idle)
    * - DR-8
      - Two and three lanes took the same 1,140 cycles, and one lane missed the
        target.
      - medium
      - Double-buffered sums and (candidate, pass) jobs issued to free lanes.
-     - ``test=workload`` at the built lane count
+     - ``test=workload`` at the built lane count (``FIT_LANES`` 1)
    * - DR-9
      - With refit reads first, the hit store starved the vote generator by about
        160 cycles an event.
      - low
      - Priority link write, vote read, refit read; two-hit prefetch.
-     - ``test=workload``
+     - ``test=workload`` (``FIGURE cycles_per_event``)
    * - DR-10
      - A 150-hit event overran its half of the hit store; a 513-beat event
        deadlocked the input.
      - high
      - At most 128 hits an event; later beats accepted and dropped up to TLAST;
        overflow flag.
-     - ``test=overflow`` (128, 129, 256, 257, 513 and 1,025 hits on each engine)
+     - ``test=overflow`` (case overflow: 128, 129, 256, 257, 513 and 1,025
+       hits, four of each so that each lands on every engine)
    * - DR-11
      - The accumulator banks were never cleared after power-up or a core reset.
      - high
      - Each engine clears its banks after reset before it raises
        ``dispatch_ready``.
-     - ``test=core_reset`` (reset in the vote and in the scan phase, then a known
-       event); gate-level runs from random starts (open)
+     - ``test=core_reset`` (``rst_n`` in the first event's load, vote and scan,
+       then case workload again); ``test=counterexamples`` (case bank: ``rst_n``
+       in the vote phase, then the same event, B5); sign-off gate-level runs
+       from random starts (not run yet)
    * - DR-12
      - An event with no hits could not be sent, and one seed slip mis-paired every
        later event.
      - high
      - An 8'h00 TLAST beat is an event of no hits, answered by the top; seed
        framing by TLAST with a length flag; track number in the result.
-     - ``test=directed`` (0-hit event, 1- and 3-beat seeds, missing seed)
+     - ``test=directed`` (case directed: 0-hit event, 1- and 3-beat seeds,
+       lost seed)
    * - DR-13
      - One-domain resets left two copies of the configuration disagreeing; a write
        during core reset hung APB.
      - medium
      - All registers on the clk side, an APB bridge on pclk, PSLVERR at once during
        core reset, sticky core-reset status.
-     - ``test=core_reset``, ``test=apb_reset``, ``test=both_resets``
+     - ``test=core_reset`` (write during ``rst_n``, accesses in reset, read-back),
+       ``test=apb_reset``, ``test=both_resets`` (first access after each reset)
    * - DR-14
      - One, two or three collinear hits, or a pass that drops every hit, gave a
        singular fit and a runaway radius.
      - medium
      - Skip and flag a solve with fewer than three hits or a low determinant; no
        ring below a minimum hit count.
-     - ``test=directed`` (1, 2 and 3 collinear hits; band narrower than one pixel)
+     - ``test=directed`` (case directed: 1, 2 and 3 collinear hits, a
+       determinant skip among fitted candidates); ``test=overflow`` (case
+       overflow: band of 0.375 pixel, later passes keeping two hits and none)
    * - DR-15
      - New abbreviated names in the plan.
      - low
@@ -145,7 +158,7 @@ Second review
        end would keep.
      - medium
      - Three passes always, unless a pass skips.
-     - ``test=directed`` (the later-pass case of the reference model)
+     - ``test=directed`` (case directed: the ring that needs three passes)
    * - SR-2
      - After ``rst_n`` alone in mid-event, the rest of the event was paired with the
        next seed, and every later event stayed one seed apart; engines ran with
@@ -154,7 +167,8 @@ Second review
      - ``CONTROL.run``, cleared by ``rst_n``: packets that start while it is 0 are
        accepted and discarded; software sets it at an event boundary after
        configuring.
-     - ``test=core_reset``
+     - ``test=core_reset`` (``rst_n`` in mid-event, junk while ``run`` is 0,
+       ``COUNTS`` at zero); ``test=directed`` (``run`` cleared inside a packet)
    * - SR-3
      - After an odd number of accesses ending in a write, ``rst_n`` alone cleared
        the clk side's handshake copy and the write was repeated at release.

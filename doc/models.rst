@@ -327,21 +327,27 @@ order, so word 0 is read first and word 255 last.
 
 .. list-table:: Directed tests from the counterexamples
    :header-rows: 1
-   :widths: 8 52 40
+   :widths: 6 36 28 30
 
    * - case
      - stimulus
      - expected
+     - test
    * - R1
      - Hold ``m_result_tready`` low. Send a 128-hit event first, then 40
        events mixing 1-hit events and events of no hits.
      - No event is dispatched while the slot of its sequence number modulo
        32 holds an event that has not been released. After ``m_result_tready``
        rises, every result leaves in event order with its own track number.
+     - ``test=counterexamples``, case ``reorder``. The stream is held from
+       reset until more than 32 events are stored, and ``m_result_tvalid``
+       must rise meanwhile.
    * - R2
      - Send eight events with distinct track numbers back to back, so that
        every engine loads its second event while refitting its first.
      - Every result carries its own event's track number, in event order.
+     - ``test=workload`` and ``test=stress`` (case ``workload``, 100 events
+       back to back), and the eight identical events of case ``directed``
    * - B1
      - A one-row pattern and two identical hits, so that each center cell
        gets two votes in one bin at consecutive issue slots. Then two rows
@@ -351,19 +357,33 @@ order, so word 0 is read first and word 255 last.
        two rows (256 votes to one counter).
      - Counts of 2, of 1 in each of the two bins, of 3, and of 255 with
        the other bins of the word unchanged.
+     - ``test=counterexamples``, cases ``bank`` (two and three identical
+       hits) and ``bank_rows``. In ``bank_rows`` the offset of the first row
+       is repeated in the second, so the shared word counts 2 in bin 0 and 1
+       in bin 1.
    * - B2
      - Make the last vote of an event fall on word 0 of a bank, so that the
        peak scan reads that word right behind it.
      - The peak finder sees the count including the last vote.
+     - ``test=counterexamples``, case ``bank``, with the last vote of every
+       bank on word 0
    * - B3
      - An event whose only vote falls on a word other than word 0 (one hit,
        one pattern entry).
      - The peak finder reports a count of 1 at that word, not 0.
+     - ``test=counterexamples``, case ``bank``: one vote, on word 255 of
+       bank 3
    * - B4
      - Event N ends with votes on word 255 of a bank. Event N+1 starts with
        a vote to the same word.
      - Event N+1 sees a count of 1 at that word, not event N's count plus 1.
+     - ``test=counterexamples``, case ``bank``: eight events of six hits
+       (counts of 6). ``test=short_events`` sends the same with one to three
+       hits an event.
    * - B5
      - Assert ``rst_n`` during the vote phase right after a vote to word w,
        then send an event whose first vote goes to word w.
      - The event sees a count of 1 at word w.
+     - ``test=counterexamples``, case ``bank``: ``rst_n`` at five points in
+       the vote phase of 128 identical hits, whose every vote goes to one
+       word a bank, then the same event again (counts of 128)

@@ -458,6 +458,23 @@ def find_hit_with_counters(writes, seed, wanted):
     raise SystemExit(f"gen_vectors: no hit gives {wanted} counters")
 
 
+def mixed_skip_event(writes, generator):
+    # a ring and a short sloped row of hits, so that one candidate keeps only collinear hits and
+    # skips on its determinant while at least two others fit all three passes
+    for _ in range(4000):
+        ring = circle_points(128 + generator.uniform(-2, 2), 128 + generator.uniform(-2, 2),
+                             generator.uniform(9, 15), generator.integer(8, 20), phase=generator.uniform(0, 6))
+        step_x, step_y = generator.integer(1, 5), generator.integer(-5, 5)
+        start_x, start_y = generator.integer(100, 150), generator.integer(100, 150)
+        row = [Hit(start_x + step_x * index, start_y + step_y * index, DIRECTED_TIME)
+               for index in range(generator.integer(3, 6))]
+        rings = single_fit(writes, ring + row, seed_words(128, 128, DIRECTED_TIME, 0, 0))
+        if (any(ring.skip_reason == "determinant" for ring in rings) and
+                sum(1 for ring in rings if ring.passes == 3) >= 2):
+            return ring + row
+    raise SystemExit("gen_vectors: no event mixes a determinant skip with fitted candidates")
+
+
 def directed_case():
     case = Case("directed", "directed events")
 
@@ -584,6 +601,11 @@ def directed_case():
              (words[4] | words[5] << 32, 0xF0, 1)]
     case.add_event(ring[:4], seed(130, 126), "4 hits, last beat empty with keep F0", beats=beats)
 
+    # a solve that skips with fitted jobs after it, four times so that every engine takes one
+    hits = mixed_skip_event(writes, Random(0x5EED00D2))
+    for index in range(4):
+        case.add_event(hits, seed(), f"determinant skip among fitted candidates, {index + 1} of 4")
+
     # identical events, so every engine that takes two of them votes first into the word
     # that its previous event voted last
     hits = ring_hits(generator, 133.5, 121.5, 12.0, 21, DIRECTED_TIME, time_sigma=1.0)
@@ -667,6 +689,115 @@ def overflow_case():
     return case
 
 
+# model counterexamples
+
+COUNTEREXAMPLE_CENTER = 128
+
+
+def window_hit(window_x, window_y, time=DIRECTED_TIME):
+    # a pixel inside window cell (window_x, window_y) of a seed at the counterexample center
+    origin = (COUNTEREXAMPLE_CENTER >> 2) - 16
+    return Hit(4 * (origin + window_x) + 1, 4 * (origin + window_y) + 1, time)
+
+
+def counterexample_seed(track, momentum=5000):
+    return seed_words(COUNTEREXAMPLE_CENTER, COUNTEREXAMPLE_CENTER, DIRECTED_TIME, momentum, track)
+
+
+def bank_configuration(rows):
+    writes = identification_writes(4)
+    writes += engine_writes(rows, 24, 0, None, WORKLOAD_RADIUS_INIT)
+    writes.append(run_write())
+    return writes
+
+
+def peak_counts(writes, hits):
+    configuration = model.Configuration().apply(writes)
+    seed = model.Seed(*counterexample_seed(0))
+    return [count for _, count in model.find_peaks(model.vote(configuration, seed, hits))]
+
+
+def reorder_case():
+    case = Case("reorder", "R1: a long event, then 40 short ones, with the result stream held")
+    case.writes = identification_writes(8)
+    case.writes += engine_writes(workload_pattern(), 40, 1, model.weights_word(4, 1, 6), WORKLOAD_RADIUS_INIT)
+    case.writes.append(run_write())
+
+    generator = Random(0x5EED00A1)
+    tracks = iter(range(0xA000, 0xA100))
+    hits, words, species = physics_event(generator, next(tracks), hit_count=128, ring_share=(70, 90))
+    case.add_event(hits, words, f"128 hits, {species}")
+
+    # 32 slots hold the first 32 events, so the last nine wait for slots that the held stream keeps
+    for index in range(40):
+        words = seed_words(100 + index, 140 - index, 900, 4000 + index, next(tracks))
+        if index % 3 == 2:
+            case.add_event([], words, "no hits")
+        else:
+            case.add_event([Hit(104 + index, 150 - index, 900)], words, "1 hit")
+    return case
+
+
+def bank_case():
+    case = Case("bank", "B1 to B5: one pattern row, one slot of each parity")
+    case.writes = bank_configuration([[(0, 0, 0), (1, 0, 1), (0, 1, 2), (1, 1, 3)]])
+    tracks = iter(range(0xB000, 0xB100))
+
+    # a reset in this event's vote phase leaves the word of every vote with a vote in flight
+    same = window_hit(10, 10)
+    require(peak_counts(case.writes, [same] * 128) == [128] * 4, "128 identical hits do not give 128")
+    case.add_event([same] * 128, counterexample_seed(next(tracks)), "B5: 128 identical hits, one word a bank")
+
+    require(peak_counts(case.writes, [same] * 2) == [2] * 4, "two identical hits do not give 2")
+    case.add_event([same] * 2, counterexample_seed(next(tracks)), "B1: two identical hits, counts of 2")
+    require(peak_counts(case.writes, [same] * 3) == [3] * 4, "three identical hits do not give 3")
+    case.add_event([same] * 3, counterexample_seed(next(tracks)), "B1: three identical hits, counts of 3")
+
+    # the second hit puts the event's last vote of every bank on word 0, which the scan reads first
+    hits = [same, window_hit(0, 0)]
+    require(len(peak_counts(case.writes, hits)) == 4, "the word 0 event does not give four candidates")
+    case.add_event(hits, counterexample_seed(next(tracks)), "B2: last votes on word 0")
+
+    hits = [window_hit(31, 31)]
+    require(peak_counts(case.writes, hits) == [1], "the corner hit does not give one vote")
+    case.add_event(hits, counterexample_seed(next(tracks)), "B3: one vote, on word 255 of bank 3")
+
+    # every engine that takes two of these votes first into the word that its previous event cleared last
+    hits = [window_hit(30, 30)] * 6
+    require(peak_counts(case.writes, hits) == [6] * 4, "the word 255 event does not give four counts of 6")
+    for index in range(8):
+        case.add_event(hits, counterexample_seed(next(tracks)), f"B4: six hits on word 255, event {index + 1} of 8")
+    return case
+
+
+def short_events_case():
+    case = Case("short_events", "events of one to three hit rows back to back, one pattern row")
+    case.writes = bank_configuration([[(0, 0, 0), (1, 0, 1), (0, 1, 2), (1, 1, 3)]])
+    tracks = iter(range(0xB200, 0xB300))
+    for index in range(12):
+        hits = [window_hit(30, 30)] * (1 + index % 3)
+        case.add_event(hits, counterexample_seed(next(tracks)), f"{len(hits)} hit{'s' if len(hits) > 1 else ''} on word 255")
+    return case
+
+
+def bank_rows_case():
+    case = Case("bank_rows", "B1: two rows of one offset and a row of another bin, slot 0 only")
+    case.writes = bank_configuration([[(0, 0, 0), None, None, None],
+                                      [(0, 0, 0), None, None, None],
+                                      [(2, 0, 1), None, None, None]])
+    tracks = iter(range(0xB100, 0xB200))
+
+    # the first hit's last vote and the second hit's first vote meet in one word, in bins 1 and 0
+    hits = [window_hit(10, 10), window_hit(12, 10)]
+    require(peak_counts(case.writes, hits) == [2, 2, 1, 1], "the meeting votes do not give 2, 2, 1, 1")
+    case.add_event(hits, counterexample_seed(next(tracks)), "B1: last and first votes of two hits in one word")
+
+    hits = [window_hit(20, 20)] * 128
+    require(peak_counts(case.writes, hits) == [255, 128], "256 votes to one counter do not saturate alone")
+    case.add_event(hits, counterexample_seed(next(tracks)), "B1: 256 votes to one counter, other bins unchanged")
+    return case
+
+
 # self-check on clean rings
 
 # centers in pixels and squared radii whose circles pass through at least twelve pixels
@@ -715,6 +846,10 @@ CASES = {
     "rows16": rows16_case,
     "directed": directed_case,
     "overflow": overflow_case,
+    "reorder": reorder_case,
+    "bank": bank_case,
+    "bank_rows": bank_rows_case,
+    "short_events": short_events_case,
 }
 
 
