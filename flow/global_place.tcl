@@ -1,9 +1,7 @@
 set input_db $::env(FLOW_BUILD)/5_grid.odb
 source flow/open.tcl
 
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+source flow/layer_adjustments.tcl
 
 global_placement -timing_driven -routability_driven -density $place_density
 

@@ -39,12 +39,14 @@ if {$level eq "rrf_engine"} {
         place_sram $name [expr {$column * $column_step}] [expr {$row * $upper_row}] $orientation
     }
 
-    # hit store against the pin edge at the east end, pins facing the refit lanes below it
+    # hit store at the east end below the pin edge, leaving the result pins a strip to
+    # reach the logic, with its pins facing the refit lanes below it
     set hit_store [srams_matching $hit_store_pattern]
     if {[llength $hit_store] != 1} {
         error "expected one hit store SRAM, found [llength $hit_store]: $hit_store"
     }
-    place_sram [lindex $hit_store 0] [expr {$die_width - $sram_width}] [expr {$die_height - $sram_height}] R0
+    place_sram [lindex $hit_store 0] [expr {$die_width - $sram_width}] \
+        [expr {$die_height - $sram_height - $hit_store_gap}] R0
 } else {
     set engine [[ord::get_db] findMaster $engine_master]
     set engine_width [expr {double([$engine getWidth]) / $dbu}]
@@ -72,24 +74,26 @@ if {$level eq "rrf_engine"} {
         place_sram $name [expr {$column * $column_step}] $y $orientation
     }
 
-    # seed SRAM below the north channel's mouth, or just east of a single row of hit
-    # buffers that reaches under it
+    # seed SRAM just east of the north channel's mouth, clear of engine 1's pins, or
+    # east of a single row of hit buffers that reaches under it
     set seed [srams_matching $seed_pattern]
     if {[llength $seed] != 1} {
         error "expected one seed SRAM, found [llength $seed]: $seed"
     }
-    set seed_x [expr {$engine_width + ($channel_width - $sram_width) / 2}]
+    set seed_x [expr {$engine_width + $channel_width + $macro_halo}]
     if {$hit_buffer_arrangement ne "stack"} {
         set seed_x [expr {max($seed_x, $hit_end)}]
     }
     place_sram [lindex $seed 0] $seed_x [expr {$spine_top - $sram_height}] R0
 
-    # reorder SRAM at the east end, beside the result pins
+    # reorder SRAM at the east end in the middle of the spine, beside the result pins
+    # and clear of the pins of engines 2 and 3
     set reorder [srams_matching $reorder_pattern]
     if {[llength $reorder] != 1} {
         error "expected one reorder SRAM, found [llength $reorder]: $reorder"
     }
-    place_sram [lindex $reorder 0] [expr {$die_width - $sram_width}] $spine_bottom MX
+    place_sram [lindex $reorder 0] [expr {$die_width - $sram_width}] \
+        [expr {$spine_bottom + ($spine_top - $spine_bottom - $sram_height) / 2}] MX
 }
 
 set unplaced [lmap inst [$block getInsts] {

@@ -32,5 +32,9 @@ if {[info exists input_db]} {
 }
 
 read_sdc $sdc
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
+set_extraction_rules_file $platform/rcx_patterns.rules
 set_dont_use $dont_use_cells

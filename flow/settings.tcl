@@ -5,6 +5,7 @@ set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set engine_master rrf_engine
 set engine_views $::env(FLOW_ENGINE_VIEWS)
+set kit_lyt $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
 
 # libraries
 set corner_libs [dict create \
@@ -39,6 +40,7 @@ set scan_flops {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_
 set macro_halo 10.0
 set bank_channel 100.0
 set hit_channel 60.0
+set hit_store_gap 100.0
 set hit_buffer_arrangement stack
 set bank_pattern {*bank*}
 set hit_store_pattern {*hit_store*}
@@ -66,20 +68,37 @@ set topmetal2_offset 10.0
 
 # placement
 set place_density 0.70
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+if {$level eq "rrf_top"} {
+    # the spine's rows at the partitions' pin edges turn every link horizontal, and
+    # Metal3 and Metal5 are the only horizontal layers there
+    set layer_adjustments {Metal2 0.5 Metal3 0.25 Metal4 0.15 Metal5 0.1 TopMetal1 0.15}
+    set channel_layers {Metal2 Metal4 TopMetal1}
+}
 
 # clock tree
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_fanout 8
 set clock_skew 0.15
+set clock_slew 0.15
 set sram_lead 0.75
+if {$level eq "rrf_top"} {
+    # the top's long SRAM branches come out up to 0.05 ns shorter once routed
+    set sram_lead 0.73
+}
 set sram_lead_window {0.70 0.80}
 set sram_clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sram_clock_slew 0.45
 
 # timing repair
 set hold_barred {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set hold_margin 0.05
 set setup_margin 0.05
+set keep_port_buffers {}
+if {$level eq "rrf_top"} {
+    # setup repair took the buffer off a top input, which sign-off wants at every port
+    set keep_port_buffers -skip_buffer_removal
+}
 
 # scan chains
 set max_chain_length 3000
@@ -87,3 +106,12 @@ set engine_chains 4
 set top_clk_chains {16 17 18}
 set top_pclk_chains {19}
 set synchronizer_first_stage {*.first_stage*}
+
+# routing
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set route_top_layer Metal5
+if {$level eq "rrf_top"} {
+    set route_top_layer TopMetal1
+}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

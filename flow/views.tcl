@@ -8,14 +8,42 @@ read_lef $sram_views/lef/$sram_master.lef
 lassign [dict get $corner_libs $corner] cell_lib macro_lib
 read_liberty $platform/lib/$cell_lib
 read_liberty $sram_views/lib/$macro_lib
-read_db $build/8_placed.odb
+read_db $build/final.odb
 
 # the port drivers name the slow library, so the view's constraints leave them out
+set ::clock_tree_built 1
 read_sdc $build/views/${level}_views.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 write_timing_model -library_name ${level}_$corner $build/views/${level}_$corner.lib
 if {$corner eq "slow"} {
+    # the abstract closes every layer in use over the partition, clipped to its edge,
+    # since the blockage it writes reaches 0.63 um past the edge and shuts the top's
+    # wires out of the Metal4 pins there
     write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set width [expr {double([$die xMax]) / $dbu}]
+    set height [expr {double([$die yMax]) / $dbu}]
+    set file [open $build/views/$level.lef]
+    set lines [split [read $file] "\n"]
+    close $file
+    set inside 0
+    set clipped {}
+    foreach line $lines {
+        if {[string trim $line] eq "OBS"} {
+            set inside 1
+        } elseif {$inside && [regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)( ;.*)$} $line -> head x0 y0 x1 y1 tail]} {
+            set line [format "%s%.3f %.3f %.3f %.3f%s" $head [expr {max($x0, 0.0)}] [expr {max($y0, 0.0)}] \
+                [expr {min($x1, $width)}] [expr {min($y1, $height)}] $tail]
+        } elseif {[string trim $line] eq "END"} {
+            set inside 0
+        }
+        lappend clipped $line
+    }
+    set file [open $build/views/$level.lef w]
+    puts -nonewline $file [join $clipped "\n"]
+    close $file
 }

@@ -8,3 +8,14 @@ top_full_size,2026-12-24,uncommitted; rtl c958adbbf7e7; FIT_LANES=3,rrf_top,plac
 engine_two_lanes,2026-12-24,uncommitted; rtl c958adbbf7e7 with FIT_LANES=2,rrf_engine,placed,-0.027,-0.027,-0.453,,,955378
 top_two_lanes_row,2026-12-24,uncommitted; rtl c958adbbf7e7 with FIT_LANES=2; hit buffers in a row,rrf_top,placed,-0.100,-0.382,-0.314,,,599283
 top_two_lanes_stack,2026-12-24,uncommitted; rtl c958adbbf7e7 with FIT_LANES=2; hit buffers stacked,rrf_top,placed,-0.032,-0.057,-0.475,,,593741
+engine_one_lane,2026-12-24,uncommitted; FIT_LANES=1; partition 1486.08 um wide,rrf_engine,placed,0.148,0.000,-0.459,,,785414
+top_one_lane,2026-12-24,uncommitted; FIT_LANES=1; register slices at the partitions,rrf_top,placed,0.210,0.000,-0.484,,,721525
+engine_first_route,2026-12-24,uncommitted; FIT_LANES=1; sign-off figures,rrf_engine,routed,0.184,0.000,0.051,0,0,802164
+top_first_global_route,2026-12-24,uncommitted; FIT_LANES=1; hit buffer SRAMs over the partitions' pins,rrf_top,global route failed,-0.119,-0.119,0.068,1907,,
+engine_pin_zone,2026-12-24,uncommitted; FIT_LANES=1; pins east of the hit buffers; layout tool extraction,rrf_engine,routed,0.463,0.000,0.077,0,0,801000
+top_pin_zone,2026-12-24,uncommitted; FIT_LANES=1; channels unadjusted; layout tool extraction,rrf_top,routed,0.373,0.000,0.050,0,9,
+engine_slew_bound,2026-12-24,uncommitted; FIT_LANES=1; clock sink slew bound 0.15 ns; sign-off figures,rrf_engine,routed,0.223,0.000,0.062,0,0,803434
+top_route_eco,2026-12-24,uncommitted; FIT_LANES=1; flagged net rerouted with another seed; layout tool extraction,rrf_top,routed,0.661,0.000,0.071,0,0,
+top_first_signoff,2026-12-24,uncommitted; FIT_LANES=1; unblocked partition abstract; sign-off figures,rrf_top,routed,0.537,0.000,0.056,0,1,
+top_blocked_abstract,2026-12-24,uncommitted; FIT_LANES=1; clipped blocked abstract; SRAM clock slew bound; layout tool extraction,rrf_top,routed,0.303,0.000,0.057,0,0,
+top_blocked_abstract_drc,2026-12-24,uncommitted; FIT_LANES=1; clipped blocked abstract; sign-off drc and slack,rrf_top,routed,0.206,0.000,0.056,0,88,
