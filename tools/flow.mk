@@ -22,6 +22,10 @@ TOP_PLACED_ODB := $(TOP_DIR)/8_placed.odb
 TOP_PLACED_DEF := $(TOP_DIR)/placed.def
 TOP_PLACED_NETLIST := $(TOP_DIR)/placed.v
 TOP_PICTURE := $(TOP_DIR)/placed.png
+ENGINE_ROUTED_DEF := $(ENGINE_DIR)/final.def
+ENGINE_GDS := $(ENGINE_DIR)/final.gds
+TOP_ROUTED_DEF := $(TOP_DIR)/final.def
+TOP_GDS := $(TOP_DIR)/final.gds
 
 # RTL file lists come from the sign-off design descriptions
 design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
@@ -32,7 +36,8 @@ FLOW_COMMON := flow/settings.tcl flow/open.tcl
 ENGINE_SDC := constraints/rrf_engine_func.sdc constraints/rrf_engine_ports.sdc
 TOP_SDC := constraints/rrf_top_func.sdc constraints/rrf_top_ports.sdc
 
-.PHONY: synth-engine place-engine views-engine synth-top place-top check-floorplan FORCE
+.PHONY: synth-engine place-engine route-engine gds-engine views-engine synth-top place-top route-top gds-top \
+	ci-route check-floorplan FORCE
 FORCE:
 
 # a run's log stays in the build folder and its tail is shown when the run fails
@@ -89,19 +94,43 @@ $(2)/placed.def $(2)/placed.v: $(2)/8_placed.odb
 $(2)/placed.png: $(2)/placed.def flow/picture.tcl
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_ENGINE_VIEWS=$(ENGINE_VIEWS) QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -no_init -threads $(LAYOUT_THREADS) -exit flow/picture.tcl $(call logged,$(2)/picture.log)
+$(call layout_stage,$(1),$(2),9_clock_tree,flow/clock_tree.tcl,$(2)/8_placed.odb flow/clock_figures.tcl $(3) $(4))
+$(call layout_stage,$(1),$(2),10_global_route,flow/global_route.tcl,$(2)/9_clock_tree.odb $(3) $(4))
+$(call layout_stage,$(1),$(2),11_route,flow/detail_route.tcl,$(2)/10_global_route.odb $(3) $(4))
+$(call layout_stage,$(1),$(2),12_route_eco,flow/route_eco.tcl,$(2)/11_route.odb $(3) $(4))
+$(call layout_stage,$(1),$(2),final,flow/finish.tcl,$(2)/12_route_eco.odb flow/clock_figures.tcl $(3) $(4))
+$(2)/final.def $(2)/final.v: $(2)/final.odb
+	@test -f $$@
+$(2)/gds.hash: $(2)/final.odb flow/gds.tcl flow/settings.tcl $(4) FORCE
+	$$(content_stamp)
+$(2)/final_own.gds: $(2)/gds.hash
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_ENGINE_VIEWS=$(ENGINE_VIEWS) \
+	$(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/gds.tcl $(call logged,$(2)/gds.log)
 endef
 
 $(eval $(call layout_level,rrf_engine,$(ENGINE_DIR),$(ENGINE_SDC)))
-$(eval $(call layout_level,rrf_top,$(TOP_DIR),$(TOP_SDC),$(ENGINE_LEF) $(ENGINE_VIEWS)/rrf_engine_slow.lib))
+$(eval $(call layout_level,rrf_top,$(TOP_DIR),$(TOP_SDC),$(ENGINE_LEF) $(ENGINE_LIBS)))
 
 place-engine: $(ENGINE_PLACED_ODB) $(ENGINE_PLACED_DEF) $(ENGINE_PICTURE)
 place-top: $(TOP_PLACED_ODB) $(TOP_PLACED_DEF) $(TOP_PICTURE)
+route-engine: $(ENGINE_ROUTED_DEF)
+route-top: $(TOP_ROUTED_DEF)
+ci-route: route-engine views-engine route-top
 
-# partition views, one corner a session, from the constraints without port drivers
+# the partition's layout stands alone; the top's takes it in by a merge
+$(ENGINE_GDS): $(ENGINE_DIR)/final_own.gds
+	cp $< $@
+$(TOP_GDS): $(TOP_DIR)/final_own.gds $(ENGINE_GDS) flow/merge_gds.py
+	python3 flow/merge_gds.py $(TOP_DIR)/final_own.gds $(ENGINE_GDS) $@ $(call logged,$(TOP_DIR)/merge.log)
+gds-engine: $(ENGINE_GDS)
+gds-top: $(TOP_GDS)
+
+# partition views from the routed layout, one corner a session, from the constraints
+# without port drivers
 $(ENGINE_VIEWS)/rrf_engine_views.sdc: $(ENGINE_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell constraints/rrf_engine_func.sdc > $@
-$(ENGINE_VIEWS)/views.hash: $(ENGINE_PLACED_ODB) $(ENGINE_VIEWS)/rrf_engine_views.sdc flow/views.tcl $(FLOW_COMMON) FORCE
+$(ENGINE_VIEWS)/views.hash: $(ENGINE_DIR)/final.odb $(ENGINE_VIEWS)/rrf_engine_views.sdc flow/views.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)
 $(ENGINE_VIEWS)/rrf_engine_%.lib: $(ENGINE_VIEWS)/views.hash
 	FLOW_LEVEL=rrf_engine FLOW_BUILD=$(ENGINE_DIR) FLOW_ENGINE_VIEWS=$(ENGINE_VIEWS) FLOW_CORNER=$* \
