@@ -4,6 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 
 include tools/flow.mk
+include tools/checks.mk
 include model/model.mk
 
 .PHONY: help test vectors ci-flow early clean picture
@@ -14,6 +15,10 @@ help:
 	@echo "make model      run the Murphi models (outside CI)"
 	@echo "make ci-flow    both levels synthesized and placed at full size"
 	@echo "make early      constraints of both placed levels ('signoff run --early')"
+	@echo "make ci-route   both levels through detailed routing"
+	@echo "make check-equivalence check-xprop check-scan check-hold-area check-flat-timing"
+	@echo "                the project's own checks (CHECK_STAGE=routed for routed layouts)"
+	@echo "make check-cases  each own check on its bad input, where it must fail"
 
 vectors:
 	$(PYTHON) model/gen_vectors.py --check
