@@ -71,7 +71,9 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=both_resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=counterexamples",
+      "+test=short_events"
     ]
   },
   "spec": "doc/specification.rst",

@@ -107,7 +107,8 @@ First review
      - ``test=core_reset`` (``rst_n`` in the first event's load, vote and scan,
        then case workload again); ``test=counterexamples`` (case bank: ``rst_n``
        in the vote phase, then the same event, B5); sign-off gate-level runs
-       from random starts (not run yet)
+       of the partition from three random starts and from all ones (24 of 24
+       pass, doc/verification.rst)
    * - DR-12
      - An event with no hits could not be sent, and one seed slip mis-paired every
        later event.

@@ -18,9 +18,12 @@ Running
 The testbench is built once with Verilator (``--binary --timing``) and run from the
 project root once for each plusargs entry of ``design.json``, with
 ``+period_ns=6.25`` added last. A run passes when its last line is ``BENCH PASS``.
-Every run starts from a power-up with both resets asserted together. ``pclk`` runs
-0.4% slower than 40 MHz with a random phase, so that its edges walk across ``clk``.
-A watchdog ends a run that moves no beat and completes no access for 20,000 cycles.
+Every run starts with a power-on reset of both resets, asserted a quarter ``clk``
+period after time zero and held for the core reset's minimum length. Two rising edges
+of each clock after its release, both resets are asserted together again, and the
+ports are judged from the first edge of this reset on (see `Power-on reset at gate
+level`_). ``pclk`` runs 0.4% slower than 40 MHz with a random phase, so that its
+edges walk across ``clk``. A watchdog ends a run that moves no beat and completes no access for 20,000 cycles.
 
 Stream sources change their outputs on the falling edge of ``clk`` only. Bubbles are
 drawn by length (one cycle, 2 to 8, 16 to 64, 128 to 512, and permanent until the
@@ -91,6 +94,11 @@ Runs
      - Events of one to three hit rows back to back (see `Fault found by short
        events`_).
 
+The partition's sign-off (``designs/rrf_engine.json``) runs the same testbench with
+the same twelve runs. The rest of the top level's RTL stands around the four engines
+there, so both levels see the same stimulus and checks, and the partition's coverage
+and mutants count its own RTL alone.
+
 Findings and the cases that cover them
 --------------------------------------
 
@@ -150,33 +158,55 @@ Findings and the cases that cover them
 Sign-off figures
 ----------------
 
-The figures below are from the coverage and mutant checks of ``signoff run
-signoff/rrf_top.toml``, on the RTL of commit 5e0e032 (before the fix of the short
-vote pass) with the testbench and cases described here, and with
-``test=short_events`` left out of the list, since both checks require every run to
-pass with no mutant on.
+The top level's figures are from ``signoff run signoff/rrf_top.toml --only
+design,bench,coverage,mutants`` on commit 0f9d048, whose RTL is that of commit
+79c7f34 (the fix of the short vote pass), with all twelve runs. The partition's
+coverage is from ``signoff run signoff/rrf_engine.toml --only design,bench,coverage``
+on the same RTL, with the testbench and the twelve runs described here. The top
+level's check was repeated with the power-on reset of `Power-on reset at gate
+level`_ and gave the same figures and survivors. No exclusion is used at either
+level.
 
-==========================  =========================  ================
-figure                      result                     bar
-==========================  =========================  ================
-lines                       1,546 of 1,552 (99.6%)     at least 90%
-branches                    740 of 748 (98.9%)         at least 90%
-mutants, all                28 of 30 (93.3%)           at least 85%
-mutants, control            17 of 20 (85.0%)           at least 70%
-==========================  =========================  ================
+==========  ==================  =========================  ================
+level       figure              result                     bar
+==========  ==================  =========================  ================
+rrf_top     lines               1,546 of 1,552 (99.6%)     at least 90%
+rrf_top     branches            740 of 748 (98.9%)         at least 90%
+rrf_top     mutants, all        28 of 30 (93.3%)           at least 85%
+rrf_top     mutants, control    17 of 20 (85.0%)           at least 70%
+rrf_engine  lines               946 of 952 (99.4%)         at least 90%
+rrf_engine  branches            430 of 436 (98.6%)         at least 90%
+==========  ==================  =========================  ================
 
-One mutant of the first draw was replaced as proved equivalent. The run before these
-cases were added gave the same coverage and 16 of 20 control mutants. The mutant of
+No mutant of this draw was replaced as proved equivalent. The mutant of
 ``rrf_engine_registers.sv:69`` (an access to an engine word writes ``DET_FLOOR`` in
-engine 3 whatever its direction) is now caught by the reads during traffic of
-``test=directed``. The lines not reached are in the refit solver and the branches in
-the solver, the dispatcher, the link receiver and a refit lane.
+engine 3 whatever its direction) is caught by the reads during traffic of
+``test=directed``.
+
+The lines and branches not reached are the same at both levels, with two more
+branches at the top:
+
+- ``rrf_refit_solver.sv:554`` to ``559``, the wait for Q after the division of da.
+  At the program's fixed timing that division always ends in the cycle in which Q
+  is ready, so the solver never waits for Q.
+- ``rrf_link_rx.sv:78``, the second header beat not taken at once, and
+  ``rrf_dispatch.sv:105``, the same beat not sent at once. An event is only started
+  for an engine that is ready with its register slice empty, and the receiver is
+  always ready for that beat.
+- ``rrf_refit_lane.sv:170``, the lower edge of the band clamped at zero. It needs a
+  ring radius below ``BAND_CUT``, under 1.5 pixels in the cases.
+- ``rrf_reset_synchronizer.sv:18`` at the top, ``test_mode`` high, which only scan
+  sets.
 
 Survivors
 ---------
 
-No port sequence shows the five survivors below. Each was also run by hand against
-the tests aimed at it.
+No port sequence shows the five survivors below, so none has a test that kills it.
+A monitor of the internal signals over the twelve runs, kept outside the testbench,
+agreed with the first two and the last of them: 563 skips with no last operation in
+the operand stage, no beat held in a skid entry for more than one cycle, and a busy
+bank in the cycle after each of the 987 cycles in which the mutated ``votes_done``
+would rise early.
 
 .. list-table::
    :header-rows: 1
@@ -185,18 +215,24 @@ the tests aimed at it.
    * - mutant
      - why no port shows it
    * - ``rrf_multiply_accumulate.sv:57``, ``!flush`` stuck at 1 (engine 1)
-     - The flush drops the products still in the multiplier when a solve skips.
-       Without it they finish into solver registers that the next solve writes
-       before it reads them, and every term starts from a cleared accumulator.
-       Skips at the determinant, center and radius steps followed at once by
-       fitted solves, on every engine, give the same results with the mutant on.
-   * - ``rrf_synchronizer.sv:12``, first stage of the core-reset flag's
-       synchronizer stuck at 1
-     - The flag then clears one ``pclk`` edge earlier after ``rst_n`` ends. The
-       specification bounds the crossing only from above (up to 3 ``pclk``
-       periods), so an access in that cycle may see either outcome, and the
-       testbench accepts both. The lost metastability margin is not visible in
-       RTL simulation. The two-flop structure is held by the crossings check.
+     - The operation in the operand stage when a solve skips then still reaches
+       the accumulator. The program fixes which operation that is. A skip at the
+       determinant comes three cycles after the last operation of det is issued,
+       a skip on da or db comes two cycles after its division starts (an overflow
+       ends a division on its first step), and no operation is in flight at a skip
+       on the hit count, T or the radius. In every case it is an operation of P, Q
+       or T without the last flag, so it writes no solver
+       register and starts no division, and the next job's first operation clears
+       the accumulator.
+   * - ``rrf_register_slice.sv:48``, ``skid_valid`` stuck at 0 in the load of
+       ``skid_last`` (dispatch slice of engine 2)
+     - The skid entry then loads its last flag from the dispatch bus in every
+       cycle, not only while it is empty, which differs only for a beat that stays
+       in the skid entry for two cycles or more. While an event's beats arrive, the
+       link receiver drops ``dispatch_ready`` for one cycle at most (after each beat
+       of two hits) and takes the second header beat at once, and an event is only
+       started for an engine that is ready with its slice empty. A beat therefore
+       leaves the skid entry in the cycle after it enters.
    * - ``rrf_config_registers.sv:61``, ``!engine_wait`` stuck at 1
      - The refusal would have to appear while an accepted write waits for the
        engines. Neither ``run`` nor ``STATUS.idle`` can change then: ``run`` changes
@@ -209,12 +245,14 @@ the tests aimed at it.
        has been offered, where only bits 1:0 and the compare with 3 are used, and
        the counter is loaded with 0 before the next result. The proof did not end
        within its time limit.
-   * - ``rrf_vote_generator.sv:66``, ``vote_valid == 4'd0`` stuck at 1 (engine 0)
-     - The peak scan may then start one cycle earlier, while the last row's votes
-       wait to issue. Case ``bank`` (B2, one row) and a sweep that puts the last
-       vote of every bank on word 0 after one to eight hits with four rows pass
-       with the mutant on, so the scan's first read still follows the last vote
-       through the forward path.
+   * - ``rrf_vote_generator.sv:67``, ``vote_valid == 4'd0`` stuck at 1 (engine 0)
+     - ``votes_done`` then rises one cycle early, while the last row's votes are in
+       the vote registers. The peak finder waits for every bank to be idle before it
+       scans, and a bank that takes one of those votes is busy for the next three
+       cycles either way, so the scan starts in the same cycle. The vote generator
+       also takes the next loaded event one cycle early, but its votes still wait
+       for the banks to be free, so at most that event's first hit reads, and with
+       them a refit read, move by one cycle. No result value or order changes.
 
 Fault found by short events
 ---------------------------
@@ -233,9 +271,70 @@ The vote generator now holds ``votes_done`` until the peak finder is idle
 (``scan_idle``). With that change all sixteen bench items pass, ``test=short_events``
 included, and the workload figure is unchanged at 361 cycles an event.
 
+Power-on reset at gate level
+----------------------------
+
+The partition's full sign-off failed its gate-level check on every run, on the
+synthesized and the routed netlist alike, from the third random start, while the
+start of all ones and the first two random starts passed::
+
+   fail synth/test=workload: fails from seed3: BENCH FAIL: core reset: s_hit_tready 1,
+   s_seed_tready 1, m_result_tvalid 1 (1 errors), after: [      3.125 ns] ERROR core
+   reset: s_hit_tready 1, s_seed_tready 1, m_result_tvalid 1
+
+The testbench then asserted both resets at time zero, and 3.125 ns is the first
+rising edge of ``clk``. The three port registers have asynchronous resets, but their
+reset is the output of the core reset synchronizer, not ``rst_n``. From the third
+start that output was already low, so the fall of ``rst_n`` gave it no edge, and the
+registers behind it kept their start values until the first ``clk`` edge cleared
+them through their reset branch. ``core_reset_quiet`` samples the ports before that
+edge and saw the start values. A probe of the synthesized netlist's run at 0.5 ns
+showed the third random start with the core, engine and APB synchronizer outputs at
+0 and all three ports at 1. Hardware clears these registers by level while the
+synchronizer output is low, and every port register has a reset, so the RTL is not at
+fault.
+
+The testbench now asserts a power-on reset a quarter ``clk`` period after time zero,
+releases it after the core reset's minimum length, and asserts both resets again two
+rising edges of each clock later. Every synchronizer output is high by then, so this
+reset falls at every register, and ``core_reset_quiet`` and ``apb_reset_quiet`` hold
+from its first sampled edge. The power-on reset is not judged. Releasing the resets
+before any reset instead lets the block run from its start values into its own
+assertions, and ``one_engine`` of ``rrf_dispatch`` failed at the first ``clk`` edge
+when that was tried.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 40
+
+   * - netlists
+     - power-up
+     - result
+   * - synthesized and routed, built before commit 79c7f34, ten runs
+     - both resets at time zero
+     - 0 of 20 items pass. Every run fails from the third start at 3.125 ns.
+   * - synthesized, built before commit 79c7f34, twelve runs, simulated by hand
+     - power-on reset, then both resets
+     - 44 of 48 runs pass from four starts. The four runs of
+       ``test=short_events`` fail with the fault of `Fault found by short
+       events`_, which that netlist still has.
+   * - synthesized and routed from the RTL of commit 79c7f34, twelve runs
+     - power-on reset, then both resets
+     - 24 of 24 items pass, each from three random starts and from all ones.
+
+To show that the assertion still fails when a port is high in reset, the reset value
+of ``s_hit_tready`` was set to 1 in a copy of ``rrf_hit_buffer.sv`` and
+``test=workload`` was run on that RTL. The judged reset falls at 248.438 ns, and the
+assertion fails at its first rising ``clk`` edge and at every edge after it until the
+release::
+
+   [    253.125 ns] ERROR core reset: s_hit_tready 1, s_seed_tready 0, m_result_tvalid 0
+   BENCH FAIL: core reset: s_hit_tready 1, s_seed_tready 0, m_result_tvalid 0 (35 errors)
+
 Known weaknesses
 ----------------
 
+- The power-on reset is not judged at the ports, only the resets after it.
 - The ``rst_n`` points of ``test=core_reset`` and the vote-phase resets of case
   ``bank`` are placed from the plan's cycle estimates (two cycles a pattern row, 512
   scan cycles), not from any port event, so a change of pipeline timing can move
