@@ -15,6 +15,15 @@ foreach inst [$block getInsts] {
     }
 }
 
+# so do the partitions' clock pins, which get a balanced trunk of their own
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $engine_master} {
+        [$inst findITerm clk] disconnect
+        lappend partitions $inst
+    }
+}
+
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_fanout -max_skew $clock_skew \
     -max_sink_slew $clock_slew
 set_propagated_clock [all_clocks]
@@ -38,7 +47,7 @@ proc tree_taps {} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni $clock_buffers
-                || [string match sram_clock* [$inst getName]]} continue
+                || [string match sram_clock* [$inst getName]] || [string match partition_clock* [$inst getName]]} continue
             set output [$inst findITerm X]
             lappend pending [$output getNet]
 
@@ -75,11 +84,23 @@ proc tune {buffer pin} {
     return $best
 }
 
+# every buffer of a chain in turn, the one at the pin first, each kept at its best size
+proc tune_chain {chain pin} {
+    set best {}
+    foreach buffer [lreverse $chain] {
+        set best [tune $buffer $pin]
+    }
+    return $best
+}
+
 # an SRAM clock pin gets a buffer of its own, fed from the tap whose arrival gives
-# the lead. The buffer stands either at the pin or beside the tap, where its size
-# sets how fast the long wire to the pin is. A first guess ranks the taps by
-# 0.15 ns a buffer and 0.2 ns a millimetre, and the best of the first eight is
-# kept; a pin that one buffer leaves off its aim tries two in a row.
+# the lead. A first guess ranks the taps by 0.15 ns a buffer and 0.2 ns a
+# millimetre, and the best of the first eight is kept; a pin that one buffer leaves
+# off its aim tries two or three in a row. Every tap pays 0.05 ns a millimetre of
+# branch, because the sign-off extraction reads long clock wires up to 0.17 ns
+# slower than the layout tool's, which put the leads of long branches off by that
+# much. A buffer beside its tap, which drives the long wire to the pin, is tried
+# only where the branch is short.
 proc branch {name location depth} {
     global sram_clock_buffers
     set chain {}
@@ -91,7 +112,7 @@ proc branch {name location depth} {
 }
 
 proc hang {sram taps} {
-    global sram_lead lead_tolerance clock_fanout
+    global sram_lead lead_tolerance clock_fanout sram_reach_cost sram_short_branch
     set pin [$sram findITerm A_CLK]
     set at_pin [centre [$pin getBBox]]
     lassign $at_pin pin_x pin_y
@@ -100,25 +121,30 @@ proc hang {sram taps} {
     set ranked [lsort -real -index 0 [lmap tap $taps {
         lassign $tap net time x y
         set reach [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        list [expr {abs($time + 0.15 + 0.0002 * $reach - $target)}] $net [list $x $y]
+        list [expr {abs($time + 0.15 + 0.0002 * $reach - $target) + $sram_reach_cost * $reach}] $net [list $x $y] $reach
     }]]
     set best {}
-    foreach depth {1 2} {
+    foreach depth {1 2 3} {
         set tried 0
         foreach candidate $ranked {
-            lassign $candidate guess net at_tap
+            lassign $candidate guess net at_tap reach
             if {[llength [lmap load [$net getITerms] {expr {[$load isInputSignal] ? 1 : [continue]}}]] >= $clock_fanout} {
                 continue
             }
             if {[incr tried] > 8} break
-            foreach location [list $at_pin $at_tap] {
+            set locations [list $at_pin]
+            if {$reach <= $sram_short_branch} {
+                lappend locations $at_tap
+            }
+            foreach location $locations {
                 $pin connect $net
                 set chain [branch $name $location $depth]
-                lassign [tune [lindex $chain 0] $name] cell lead
+                lassign [tune_chain $chain $name] cell lead
                 remove_buffers $chain
                 $pin disconnect
-                if {$best eq "" || abs($lead - $sram_lead) < abs([lindex $best 0] - $sram_lead)} {
-                    set best [list $lead $net $location $depth]
+                set cost [expr {abs($lead - $sram_lead) + $sram_reach_cost * $reach}]
+                if {$best eq "" || $cost < [lindex $best 4]} {
+                    set best [list $lead $net $location $depth $cost]
                 }
             }
         }
@@ -138,7 +164,7 @@ proc tune_all {tolerance} {
     global sram_buffers sram_lead
     set outside {}
     foreach {chain name sram} $sram_buffers {
-        lassign [tune [lindex $chain 0] $name] cell lead
+        lassign [tune_chain $chain $name] cell lead
         puts "SRAM clock $name: $cell, lead [format %.3f $lead] ns"
         if {abs($lead - $sram_lead) > $tolerance} {
             lappend outside $chain $name $sram $lead
@@ -147,7 +173,187 @@ proc tune_all {tolerance} {
     return $outside
 }
 
-set lead_tolerance 0.025
+# the tree's root, the buffer that the clock port drives
+set root ""
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in $clock_buffers} {
+        set root [[[$iterm getInst] findITerm X] getNet]
+    }
+}
+
+# the partitions' trunk is an H of equal wires: a root midway between the two columns
+# of partition clock pins, a buffer midway between the two pins of each column, and
+# a buffer beside every pin that drives it as the partition's own constraints do
+proc trunk_offset {} {
+    global partitions partition_latency
+    set sum 0.0
+    foreach inst $partitions {
+        set sum [expr {$sum + [arrival [$inst getName]/clk]}]
+    }
+    expr {$sum / [llength $partitions] + $partition_latency - [mean_clock_arrival clk slow]}
+}
+
+# the root hangs on the tap whose arrival puts the partitions' registers on the mean of
+# the top's; a first guess ranks the taps by 0.2 ns a millimetre, and the best of the
+# first twelve is kept
+proc hang_trunk {} {
+    global trunk_root block
+    set input [[$block findInst [get_full_name $trunk_root]] findITerm A]
+    lassign [centre [[$block findInst [get_full_name $trunk_root]] getBBox]] root_x root_y
+    estimate_parasitics -placement
+    set trunk_delay [expr {[trunk_offset] - [arrival [get_full_name $trunk_root]/A]}]
+    set ranked [lsort -real -index 0 [lmap tap [tree_taps] {
+        lassign $tap net time x y
+        set reach [expr {abs($x - $root_x) + abs($y - $root_y)}]
+        list [expr {abs($time + 0.0002 * $reach + $trunk_delay)}] $net
+    }]]
+    set best {}
+    foreach candidate [lrange $ranked 0 11] {
+        set net [lindex $candidate 1]
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        set offset [trunk_offset]
+        if {$best eq "" || abs($offset) < abs([lindex $best 0])} {
+            set best [list $offset $net]
+        }
+    }
+    lassign $best offset net
+    $input disconnect
+    $input connect $net
+    puts "partition trunk: tap [$net getName], offset [format %.3f $offset] ns"
+}
+
+# the column buffers share one size, so that both columns stay alike
+proc tune_trunk {} {
+    global trunk_root trunk_columns clock_buffers
+    set best {}
+    foreach root_cell $clock_buffers {
+        replace_cell $trunk_root $root_cell
+        foreach column_cell $clock_buffers {
+            foreach buffer $trunk_columns {
+                replace_cell $buffer $column_cell
+            }
+            estimate_parasitics -placement
+            set offset [trunk_offset]
+            if {$best eq "" || abs($offset) < abs([lindex $best 0])} {
+                set best [list $offset $root_cell $column_cell]
+            }
+        }
+    }
+    lassign $best offset root_cell column_cell
+    replace_cell $trunk_root $root_cell
+    foreach buffer $trunk_columns {
+        replace_cell $buffer $column_cell
+    }
+    estimate_parasitics -placement
+    puts "partition trunk: root $root_cell, columns $column_cell, offset [format %.3f $offset] ns"
+    return $offset
+}
+
+# where the partitions' registers come later than the top's even from the root, the
+# top's register tree starts behind a chain of buffers beside the root, which ends
+# in one that drives the tree's first level; the chain grows until the partitions
+# are no later, and the sizes of its first two buffers take up the rest
+proc delay_registers {} {
+    global root clock_buffers partition_clock_tolerance
+    set loads {}
+    foreach iterm [$root getITerms] {
+        set name [[$iterm getInst] getName]
+        if {![$iterm isInputSignal] || [string match sram_clock* $name] || [string match partition_clock* $name]} continue
+        lappend loads $name/[[$iterm getMTerm] getName]
+    }
+    set location [centre [[[$root getFirstOutput] getInst] getBBox]]
+    set chain [list [insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins $loads -location $location \
+        -buffer_name clock_delay -net_name clock_delay]]
+    estimate_parasitics -placement
+    while {[llength $chain] < 2 || ([trunk_offset] > $partition_clock_tolerance && [llength $chain] < 16)} {
+        set chain [linsert $chain 0 [insert_buffer -buffer_cell [lindex $clock_buffers 1] \
+            -load_pins [list [get_full_name [lindex $chain 0]]/A] -location $location \
+            -buffer_name clock_delay -net_name clock_delay]]
+        estimate_parasitics -placement
+    }
+    tune_delay $chain
+    puts "register tree delayed by [llength $chain] buffers"
+    return $chain
+}
+
+proc tune_delay {chain} {
+    global clock_buffers
+    set best {}
+    foreach first $clock_buffers {
+        replace_cell [lindex $chain 0] $first
+        foreach second $clock_buffers {
+            replace_cell [lindex $chain 1] $second
+            estimate_parasitics -placement
+            set offset [trunk_offset]
+            if {$best eq "" || abs($offset) < abs([lindex $best 0])} {
+                set best [list $offset $first $second]
+            }
+        }
+    }
+    lassign $best offset first second
+    replace_cell [lindex $chain 0] $first
+    replace_cell [lindex $chain 1] $second
+    estimate_parasitics -placement
+    puts "register delay $first then $second, offset [format %.3f $offset] ns"
+}
+
+set trunk {}
+set register_delay {}
+if {[llength $partitions]} {
+    set partition_latency [partition_register_latency]
+    set columns [dict create]
+    foreach inst $partitions {
+        lassign [centre [[$inst findITerm clk] getBBox]] x y
+        dict lappend columns [format %.2f $x] [list [$inst getName]/clk $x $y]
+    }
+    if {[dict size $columns] != 2 || [lsort -unique [lmap pins [dict values $columns] {llength $pins}]] ne 2} {
+        error "partition clock pins do not stand in two columns of two: $columns"
+    }
+    set column_points [dict map {key pins} $columns {
+        lassign $pins first second
+        list [lindex $first 1] [expr {([lindex $first 2] + [lindex $second 2]) / 2}]
+    }]
+    lassign [dict values $column_points] one other
+    set root_location [list [expr {([lindex $one 0] + [lindex $other 0]) / 2}] [lindex $one 1]]
+
+    # built on the tree's root net, the earliest tap
+    set pins {}
+    foreach inst $partitions {
+        [$inst findITerm clk] connect $root
+        lappend pins [$inst getName]/clk
+    }
+    set trunk_root [insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins $pins \
+        -location $root_location -buffer_name partition_clock -net_name partition_clock]
+    set trunk_columns {}
+    set trunk_leaves {}
+    dict for {key column} $columns {
+        lassign [dict get $column_points $key] column_x column_y
+        set column_buffer [insert_buffer -buffer_cell [lindex $clock_buffers 2] \
+            -load_pins [lmap pin $column {lindex $pin 0}] -location [list $column_x $column_y] \
+            -buffer_name partition_clock -net_name partition_clock]
+        lappend trunk_columns $column_buffer
+        foreach pin $column {
+            lassign $pin name x y
+            set toward [expr {$column_y > $y ? 1 : -1}]
+            lappend trunk_leaves [insert_buffer -buffer_cell $partition_clock_leaf -load_pins [list $name] \
+                -location [list $x [expr {$y + $toward * ($macro_halo + $row_height)}]] \
+                -buffer_name partition_clock -net_name partition_clock]
+        }
+    }
+    set trunk [concat [list $trunk_root] $trunk_columns $trunk_leaves]
+    detailed_placement
+    estimate_parasitics -placement
+    if {[tune_trunk] > $partition_clock_tolerance} {
+        set register_delay [delay_registers]
+        detailed_placement
+    }
+    hang_trunk
+    tune_trunk
+}
+
+set lead_tolerance 0.015
 set sram_buffers {}
 set taps [tree_taps]
 foreach sram $srams {
@@ -158,12 +364,6 @@ set outside [tune_all $lead_tolerance]
 # where even the root's net leaves an SRAM short of its lead, the registers' tree
 # starts one buffer later, behind the SRAM branches; that buffer's size is chosen
 # for the SRAMs on the root, and the others are hung again
-set root ""
-foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in $clock_buffers} {
-        set root [[[$iterm getInst] findITerm X] getNet]
-    }
-}
 proc on_root {chain} {
     global block root
     set first [$block findInst [get_full_name [lindex $chain 0]]]
@@ -178,8 +378,9 @@ foreach {chain name sram lead} $outside {
 if {[llength $short]} {
     set loads {}
     foreach iterm [$root getITerms] {
-        if {![$iterm isInputSignal] || [string match sram_clock* [[$iterm getInst] getName]]} continue
-        lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set name [[$iterm getInst] getName]
+        if {![$iterm isInputSignal] || [string match sram_clock* $name] || [string match partition_clock* $name]} continue
+        lappend loads $name/[[$iterm getMTerm] getName]
     }
     set stage [insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins $loads -buffer_name clock_delay \
         -net_name clock_delay]
@@ -222,6 +423,9 @@ set outside [hang_again $outside]
 foreach {chain name sram} $sram_buffers {
     set_dont_touch $chain
 }
+if {[llength $trunk]} {
+    set_dont_touch [concat $trunk $register_delay]
+}
 
 # constraints again, now with the built tree
 read_sdc $sdc
@@ -229,7 +433,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}$keep_port_buffers
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}$keep_logic {*}$keep_port_buffers
 set_dont_use $hold_barred
 repair_timing -hold -hold_margin $hold_margin
 unset_dont_use $hold_barred
@@ -243,6 +447,19 @@ for {set round 0} {$round < 2 && [llength $outside]} {incr round} {
 }
 foreach {chain name sram} $sram_buffers {
     set_dont_touch $chain
+}
+
+# the repairs move the top's registers, so the trunk follows them
+if {[llength $trunk]} {
+    unset_dont_touch [concat $trunk $register_delay]
+    if {abs([tune_trunk]) > $partition_clock_tolerance} {
+        hang_trunk
+        if {abs([tune_trunk]) > $partition_clock_tolerance && [llength $register_delay]} {
+            tune_delay $register_delay
+            tune_trunk
+        }
+    }
+    set_dont_touch [concat $trunk $register_delay]
 }
 detailed_placement
 check_placement

@@ -30,7 +30,8 @@ proc snap_up {value step} {
 # outline
 if {$level eq "rrf_engine"} {
     set die_width $engine_width
-    set die_height [snap_up [expr {$own_area / $die_width}] $row_height]
+    set core_top [snap_up [expr {$own_area / $die_width}] $row_height]
+    set die_height [expr {$core_top + $pin_edge_margin}]
 } else {
     set engine [$db findMaster $engine_master]
     set engine_width [expr {double([$engine getWidth]) / $dbu}]
@@ -46,10 +47,15 @@ if {$level eq "rrf_engine"} {
         puts "spine raised from $spine_height um to hold the hit buffer SRAMs"
         set spine_height [snap_up $least $row_height]
     }
-    set die_height [expr {2 * $engine_height + $spine_height}]
+
+    # the die stays a whole number of rows, and the spine takes what the partitions'
+    # pin edge margins leave over
+    set die_height [snap_up [expr {2 * $engine_height + $spine_height}] $row_height]
+    set spine_height [expr {$die_height - 2 * $engine_height}]
+    set core_top $die_height
 }
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0 $die_width $die_height] -site $site
+    -core_area [list 0 0 $die_width $core_top] -site $site
 
 # tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

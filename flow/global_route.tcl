@@ -54,7 +54,7 @@ report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}$keep_port_buffers
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}$keep_logic {*}$keep_port_buffers
 set_dont_use $hold_barred
 repair_timing -hold -hold_margin $hold_margin
 unset_dont_use $hold_barred

@@ -38,3 +38,4 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 source $platform/setRC.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
 set_dont_use $dont_use_cells
+set_opt_config -keep_logic 1

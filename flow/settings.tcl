@@ -22,6 +22,10 @@ set row_height 3.78
 set site_width 0.48
 set engine_width [expr {3096 * $site_width}]
 set channel_width [expr {83 * $site_width}]
+# the partition's rows end this far short of its pin edge, which keeps its edge rail
+# and the via pads of its grid (0.63 um either side of the rail) inside the outline
+# and clear of the top's wires
+set pin_edge_margin 1.26
 set signal_layers Metal2-Metal5
 if {$level eq "rrf_top"} {
     set signal_layers Metal2-TopMetal1
@@ -81,19 +85,32 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_fanout 8
 set clock_skew 0.15
 set clock_slew 0.15
-set sram_lead 0.75
+# the layout tool's extraction reads short clock branches about 0.035 ns shorter
+# than the sign-off extraction at the slow corner (maximum RC), so the flow aims
+# below the middle of the window
+set sram_lead 0.73
 if {$level eq "rrf_top"} {
-    # the top's long SRAM branches come out up to 0.05 ns shorter once routed
-    set sram_lead 0.73
+    # the top's SRAM leads come out about 0.04 ns longer once routed, and the flat
+    # timing check reads them about 0.06 ns longer again against all registers
+    set sram_lead 0.62
 }
-set sram_lead_window {0.70 0.80}
+# the aim stands for the middle of the specification's window of 0.70 to 0.80 ns, and
+# the tree holds every lead within half the window of it
+set sram_lead_window [list [expr {$sram_lead - 0.05}] [expr {$sram_lead + 0.05}]]
 set sram_clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sram_clock_slew 0.45
+set sram_reach_cost 0.00005
+set sram_short_branch 200.0
+set partition_clock_leaf sg13g2_buf_4
+set partition_clock_tolerance 0.01
 
 # timing repair
 set hold_barred {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set hold_margin 0.05
 set setup_margin 0.05
+# repairs add buffers and change sizes, and leave the synthesized logic as it is, so
+# that the equivalence check can pair the routed netlist with it
+set keep_logic {-skip_pin_swap -skip_gate_cloning -skip_remap}
 set keep_port_buffers {}
 if {$level eq "rrf_top"} {
     # setup repair took the buffer off a top input, which sign-off wants at every port

@@ -18,6 +18,13 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 write_timing_model -library_name ${level}_$corner $build/views/${level}_$corner.lib
 if {$corner eq "slow"} {
+    # the registers' mean latency from the clock pin, for the top's trunk, with the pin
+    # driven by the cell that the top puts beside it
+    set_driving_cell -lib_cell $partition_clock_leaf -pin X [get_ports clk]
+    set file [open $build/views/${level}_clock.txt w]
+    puts $file "register_mean_ns slow [format %.4f [mean_clock_arrival clk]]"
+    close $file
+
     # the abstract closes every layer in use over the partition, clipped to its edge,
     # since the blockage it writes reaches 0.63 um past the edge and shuts the top's
     # wires out of the Metal4 pins there

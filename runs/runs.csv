@@ -19,3 +19,10 @@ top_route_eco,2026-12-24,uncommitted; FIT_LANES=1; flagged net rerouted with ano
 top_first_signoff,2026-12-24,uncommitted; FIT_LANES=1; unblocked partition abstract; sign-off figures,rrf_top,routed,0.537,0.000,0.056,0,1,
 top_blocked_abstract,2026-12-24,uncommitted; FIT_LANES=1; clipped blocked abstract; SRAM clock slew bound; layout tool extraction,rrf_top,routed,0.303,0.000,0.057,0,0,
 top_blocked_abstract_drc,2026-12-24,uncommitted; FIT_LANES=1; clipped blocked abstract; sign-off drc and slack,rrf_top,routed,0.206,0.000,0.056,0,88,
+engine_rtl_79c7f34,2026-12-24,0f9d048; first rebuild on the new RTL; layout tool extraction,rrf_engine,routed,0.632,0.000,0.066,0,0,
+top_rtl_79c7f34,2026-12-24,0f9d048; first rebuild on the new RTL; layout tool extraction,rrf_top,routed,0.489,0.000,0.070,0,0,
+top_partition_sinks_flat,2026-12-24,0f9d048; partition pins as tree sinks; flat timing at maximum RC,rrf_top,routed,0.376,,0.006,,,
+top_partition_trunk_flat,2026-12-24,uncommitted on 0f9d048; partition trunk and register delay chain; flat timing at maximum RC,rrf_top,routed,-0.000,,0.027,,,
+engine_pin_edge_margin_signoff,2026-12-24,uncommitted on 0f9d048; rows 1.26 um short of the pin edge; repairs keep logic; sign-off figures,rrf_engine,routed,-0.031,-0.032,0.051,0,0,556845
+top_pin_edge_drc,2026-12-24,uncommitted on ef273ca; partitions with the pin edge margin; sign-off drc only,rrf_top,routed,,,,,0,
+top_partition_trunk_signoff,2026-12-24,uncommitted on ef273ca; partition trunk; sign-off figures,rrf_top,routed,0.258,0.000,0.060,0,0,429561
