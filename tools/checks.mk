@@ -85,8 +85,8 @@ check-scan: $(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST)
 	$(call simulation,scan/rrf_engine,scan_shift_engine_tb,$(CHECK_ENGINE_NETLIST) tests/scan_flush.sv tests/scan_shift_engine_tb.sv,$(CHECK_BUILD)/scan/rrf_engine.args,SCAN PASS)
 	$(call simulation,scan/rrf_top,scan_shift_top_tb,$(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST) tests/scan_flush.sv tests/scan_shift_top_tb.sv,$(CHECK_BUILD)/scan/rrf_top.args,SCAN PASS)
 
-# hold cells' share of cell area, beside the utilization and channel widths that the
-# floorplan check reads from the same layouts; its other items are printed, not judged here
+# hold cells' share of cell area, with the floorplan check on the same layouts, whose
+# utilization and channel widths are printed and whose misses are shown
 FLOORPLAN_ITEMS := ^(PASS|FAIL) (utilization|channel/)
 check-hold-area: $(CHECK_ENGINE_DEF) $(CHECK_TOP_DEF) $(ENGINE_LEF)
 	@rm -rf $(CHECK_BUILD)/hold_area
@@ -97,10 +97,11 @@ check-hold-area: $(CHECK_ENGINE_DEF) $(CHECK_TOP_DEF) $(ENGINE_LEF)
 		else def=$(CHECK_TOP_DEF); build=$(TOP_DIR); wanted=3; fi; \
 		log=$(CHECK_BUILD)/hold_area/floorplan_$$level.log; \
 		FLOW_LEVEL=$$level FLOW_BUILD=$$build FLOW_CHECK_DEF=$$def $(CHECK_ENV) \
-			timeout 900 $(OPENROAD) -no_init -exit checks/floorplan_check.tcl > $$log 2>&1; \
+			timeout 900 $(OPENROAD) -no_init -exit checks/floorplan_check.tcl > $$log 2>&1 || status=1; \
 		grep -E '$(FLOORPLAN_ITEMS)' $$log | sed "s/^/$$level floorplan: /"; \
-		grep '^FAIL' $$log | grep -vE '$(FLOORPLAN_ITEMS)' | sed "s/^/$$level floorplan, not judged here: /"; \
+		grep '^FAIL' $$log | grep -vE '$(FLOORPLAN_ITEMS)' | sed "s/^/$$level floorplan: /"; \
 		[ "$$(grep -cE '^PASS (utilization|channel/)' $$log)" = $$wanted ] || status=1; \
+		grep -qE '^(PASS|FAIL): [0-9]+ misses' $$log || { echo "$$level floorplan: no verdict, see $$log"; status=1; }; \
 		log=$(CHECK_BUILD)/hold_area/hold_area_$$level.log; \
 		FLOW_LEVEL=$$level FLOW_BUILD=$$build CHECK_DEF=$$def CHECK_RESULTS=$(CHECK_BUILD)/hold_area $(CHECK_ENV) \
 			timeout 900 $(OPENROAD) -no_init -exit checks/hold_area.tcl > $$log 2>&1 || status=1; \
@@ -121,6 +122,7 @@ $(LEVEL_PARASITICS)/rrf_top/slow.spef: $(CHECK_TOP_DEF) $(ENGINE_LEF) checks/par
 	timeout 1800 $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit checks/parasitics.tcl $(call logged,$(@D)/parasitics.log)
 
 # each level alone and both flat, at every corner and mode, four sessions at a time
+FLAT_TIMING_PENDING ?= signoff/pending
 FLAT_SESSIONS := $(foreach scope,flat rrf_engine rrf_top,$(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(scope):$(corner):$(mode))))
 check-flat-timing: $(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_ENGINE_PARASITICS)/slow.spef \
 		$(CHECK_TOP_PARASITICS)/slow.spef $(ENGINE_LIBS)
@@ -134,11 +136,17 @@ check-flat-timing: $(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_ENGINE_P
 		CHECK_RESULT=$(CHECK_BUILD)/flat_timing/$$scope.$$corner.$$mode.result \
 		timeout 1200 $(LAYPNR) -threads 1 -exit checks/flat_timing.tcl > $(CHECK_BUILD)/flat_timing/$$scope.$$corner.$$mode.log 2>&1 \
 		|| grep -h "FAIL\|rror" $(CHECK_BUILD)/flat_timing/$$scope.$$corner.$$mode.log | head -n 3' || true
-	$(TCLSH) checks/flat_timing_report.tcl $(CHECK_BUILD)/flat_timing | tee $(CHECK_BUILD)/flat_timing/report.txt; \
+	$(TCLSH) checks/flat_timing_report.tcl $(CHECK_BUILD)/flat_timing $(FLAT_TIMING_PENDING) | tee $(CHECK_BUILD)/flat_timing/report.txt; \
 	exit $${PIPESTATUS[0]}
 
 # each check on a bad input of tests/cases, where it must fail for the reason named
 CASES := $(CHECK_BUILD)/cases
+
+# The checks' inputs have rules in the flow, and make passes no -o to a sub-make, so
+# a case would otherwise rebuild the layout whenever a flow script has changed.
+CHECK_HELD = $(foreach file,$(ENGINE_NETLIST) $(TOP_NETLIST) $(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST) \
+	$(CHECK_ENGINE_DEF) $(CHECK_TOP_DEF) $(ENGINE_LEF) $(ENGINE_LIBS),-o $(file))
+
 define expect_failure
 	if $(2) > $(CASES)/$(1).log 2>&1; then \
 		echo "FAIL case $(1): the check passed"; status=1; \
@@ -150,18 +158,24 @@ define expect_failure
 endef
 
 .PHONY: check-cases
-check-cases: $(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_TOP_PARASITICS)/slow.spef
+check-cases: $(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_ENGINE_PARASITICS)/slow.spef $(CHECK_TOP_PARASITICS)/slow.spef
 	@rm -rf $(CASES)
 	@mkdir -p $(CASES)/parasitics
 	@for name in equivalence_inverted_ready xprop_unreset_state scan_enable_cut; do \
 		sed -f tests/cases/$$name.sed $(CHECK_ENGINE_NETLIST) > $(CASES)/$$name.v; \
 		cmp -s $(CHECK_ENGINE_NETLIST) $(CASES)/$$name.v && { echo "FAIL case $$name: the edit matched nothing"; exit 1; }; \
 	done; \
+	mkdir -p $(CASES)/slow_sram_clock; \
+	for corner in $(CHECK_CORNERS); do cp $(CHECK_ENGINE_PARASITICS)/$$corner.spef $(CASES)/slow_sram_clock/$$corner.spef; done; \
+	awk -f tests/cases/flat_timing_slow_sram_clock.awk $(CHECK_ENGINE_PARASITICS)/slow.spef > $(CASES)/slow_sram_clock/slow.spef; \
+	cmp -s $(CHECK_ENGINE_PARASITICS)/slow.spef $(CASES)/slow_sram_clock/slow.spef && { echo "FAIL case flat_timing_slow_sram_clock: the edit matched nothing"; exit 1; }; \
 	for corner in $(CHECK_CORNERS); do cp tests/cases/flat_timing_other_netlist.spef $(CASES)/parasitics/$$corner.spef; done; \
 	status=0; \
-	$(call expect_failure,equivalence_inverted_ready,$(MAKE) check-equivalence CHECK_ENGINE_NETLIST=$(CASES)/equivalence_inverted_ready.v CHECK_BUILD=$(CASES)/equivalence,FAIL equivalence of rrf_engine: eqcheck exit 1) \
-	$(call expect_failure,xprop_unreset_state,$(MAKE) check-xprop CHECK_ENGINE_NETLIST=$(CASES)/xprop_unreset_state.v CHECK_BUILD=$(CASES)/xprop,XPROP FAIL) \
-	$(call expect_failure,scan_enable_cut,$(MAKE) check-scan CHECK_ENGINE_NETLIST=$(CASES)/scan_enable_cut.v CHECK_BUILD=$(CASES)/scan,SCAN FAIL) \
+	$(call expect_failure,equivalence_inverted_ready,$(MAKE) $(CHECK_HELD) check-equivalence CHECK_ENGINE_NETLIST=$(CASES)/equivalence_inverted_ready.v CHECK_BUILD=$(CASES)/equivalence,FAIL equivalence of rrf_engine: eqcheck exit 1) \
+	$(call expect_failure,xprop_unreset_state,$(MAKE) $(CHECK_HELD) check-xprop CHECK_ENGINE_NETLIST=$(CASES)/xprop_unreset_state.v CHECK_BUILD=$(CASES)/xprop,XPROP FAIL) \
+	$(call expect_failure,scan_enable_cut,$(MAKE) $(CHECK_HELD) check-scan CHECK_ENGINE_NETLIST=$(CASES)/scan_enable_cut.v CHECK_BUILD=$(CASES)/scan,SCAN FAIL) \
 	$(call expect_failure,hold_area_padded,FLOW_LEVEL=rrf_engine FLOW_BUILD=$(ENGINE_DIR) CHECK_DEF=tests/cases/hold_area_padded.def CHECK_RESULTS=$(CASES)/hold_area $(CHECK_ENV) $(OPENROAD) -no_init -exit checks/hold_area.tcl,FAIL hold_area/rrf_engine) \
-	$(call expect_failure,flat_timing_other_netlist,$(MAKE) check-flat-timing CHECK_ENGINE_PARASITICS=$(CASES)/parasitics CHECK_TOP_PARASITICS=$(CHECK_TOP_PARASITICS) CHECK_BUILD=$(CASES)/flat_timing,loaded nets without parasitics) \
+	$(call expect_failure,floorplan_turned_sram,FLOW_LEVEL=rrf_engine FLOW_BUILD=$(ENGINE_DIR) FLOW_CHECK_DEF=tests/cases/floorplan_turned_sram.def $(CHECK_ENV) $(OPENROAD) -no_init -exit checks/floorplan_check.tcl,FAIL orientation/) \
+	$(call expect_failure,flat_timing_other_netlist,$(MAKE) $(CHECK_HELD) check-flat-timing CHECK_ENGINE_PARASITICS=$(CASES)/parasitics CHECK_TOP_PARASITICS=$(CHECK_TOP_PARASITICS) CHECK_BUILD=$(CASES)/flat_timing,loaded nets without parasitics) \
+	$(call expect_failure,flat_timing_slow_sram_clock,$(MAKE) $(CHECK_HELD) check-flat-timing CHECK_ENGINE_PARASITICS=$(CASES)/slow_sram_clock CHECK_TOP_PARASITICS=$(CHECK_TOP_PARASITICS) CHECK_BUILD=$(CASES)/flat_timing_lead FLAT_TIMING_PENDING=/dev/null,FAIL sram_lead/u_engine0/u_hit_store.u_memory.u_macro/slow/func) \
 	exit $$status

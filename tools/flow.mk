@@ -17,6 +17,7 @@ ENGINE_PLACED_NETLIST := $(ENGINE_DIR)/placed.v
 ENGINE_PICTURE := $(ENGINE_DIR)/placed.png
 ENGINE_LEF := $(ENGINE_VIEWS)/rrf_engine.lef
 ENGINE_LIBS := $(foreach corner,slow typ fast,$(ENGINE_VIEWS)/rrf_engine_$(corner).lib)
+ENGINE_CLOCK := $(ENGINE_VIEWS)/rrf_engine_clock.txt
 TOP_NETLIST := $(TOP_DIR)/synth.v
 TOP_PLACED_ODB := $(TOP_DIR)/8_placed.odb
 TOP_PLACED_DEF := $(TOP_DIR)/placed.def
@@ -37,7 +38,7 @@ ENGINE_SDC := constraints/rrf_engine_func.sdc constraints/rrf_engine_ports.sdc
 TOP_SDC := constraints/rrf_top_func.sdc constraints/rrf_top_ports.sdc
 
 .PHONY: synth-engine place-engine route-engine gds-engine views-engine synth-top place-top route-top gds-top \
-	ci-route check-floorplan FORCE
+	ci-route route-drc check-floorplan FORCE
 FORCE:
 
 # a run's log stays in the build folder and its tail is shown when the run fails
@@ -109,13 +110,23 @@ $(2)/final_own.gds: $(2)/gds.hash
 endef
 
 $(eval $(call layout_level,rrf_engine,$(ENGINE_DIR),$(ENGINE_SDC)))
-$(eval $(call layout_level,rrf_top,$(TOP_DIR),$(TOP_SDC),$(ENGINE_LEF) $(ENGINE_LIBS)))
+$(eval $(call layout_level,rrf_top,$(TOP_DIR),$(TOP_SDC),$(ENGINE_LEF) $(ENGINE_LIBS) $(ENGINE_CLOCK)))
 
 place-engine: $(ENGINE_PLACED_ODB) $(ENGINE_PLACED_DEF) $(ENGINE_PICTURE)
 place-top: $(TOP_PLACED_ODB) $(TOP_PLACED_DEF) $(TOP_PICTURE)
 route-engine: $(ENGINE_ROUTED_DEF)
 route-top: $(TOP_ROUTED_DEF)
 ci-route: route-engine views-engine route-top
+
+# the router's own check of each routed level, which must find nothing
+route-drc: $(ENGINE_ROUTED_DEF) $(TOP_ROUTED_DEF)
+	@status=0; \
+	for report in $(ENGINE_DIR)/reports/route_final_drc.rpt $(TOP_DIR)/reports/route_final_drc.rpt; do \
+		if [ ! -f $$report ]; then echo "FAIL $$report is missing"; status=1; \
+		elif [ -s $$report ]; then echo "FAIL $$report: $$(grep -c 'violation type' $$report) violations"; status=1; \
+		else echo "PASS $$report is empty"; fi; \
+	done; \
+	exit $$status
 
 # the partition's layout stands alone; the top's takes it in by a merge
 $(ENGINE_GDS): $(ENGINE_DIR)/final_own.gds
@@ -135,10 +146,10 @@ $(ENGINE_VIEWS)/views.hash: $(ENGINE_DIR)/final.odb $(ENGINE_VIEWS)/rrf_engine_v
 $(ENGINE_VIEWS)/rrf_engine_%.lib: $(ENGINE_VIEWS)/views.hash
 	FLOW_LEVEL=rrf_engine FLOW_BUILD=$(ENGINE_DIR) FLOW_ENGINE_VIEWS=$(ENGINE_VIEWS) FLOW_CORNER=$* \
 	$(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/views.tcl $(call logged,$(ENGINE_VIEWS)/$*.log)
-$(ENGINE_LEF): $(ENGINE_VIEWS)/rrf_engine_slow.lib
+$(ENGINE_LEF) $(ENGINE_CLOCK): $(ENGINE_VIEWS)/rrf_engine_slow.lib
 	@test -f $@
 
-views-engine: $(ENGINE_LEF) $(ENGINE_LIBS)
+views-engine: $(ENGINE_LEF) $(ENGINE_LIBS) $(ENGINE_CLOCK)
 
 check-floorplan: $(ENGINE_PLACED_DEF) $(TOP_PLACED_DEF)
 	FLOW_LEVEL=rrf_engine FLOW_BUILD=$(ENGINE_DIR) FLOW_ENGINE_VIEWS=$(ENGINE_VIEWS) \
