@@ -121,6 +121,7 @@ if {$scope eq "flat"} {
     set middles [dict create]
     set sram_arrivals [dict create]
     set sram_middles [dict create]
+    set sram_pins [dict create]
     set unclocked {}
     foreach pin [all_registers -clock_pins] {
         set clocks [get_full_name [get_property $pin clocks]]
@@ -136,6 +137,7 @@ if {$scope eq "flat"} {
         if {[get_property [get_property $pin instance] ref_name] eq $sram_master} {
             dict set sram_arrivals $name $arrival
             dict set sram_middles $name $middle
+            dict set sram_pins $name $pin
         } else {
             dict lappend arrivals $clocks [list $name $arrival]
             dict lappend middles $clocks [list $name $middle]
@@ -175,17 +177,95 @@ if {$scope eq "flat"} {
         dict set result ${clock}_deepest_sink $deepest
     }
 
-    # the lead of each SRAM clock pin over the mean register arrival
-    set mean [dict get $result clk_register_mean_ns]
-    set leads [lsort -real -index 1 [lmap {name middle} $sram_middles {list $name [expr {$mean - $middle}]}]]
+    # lead of each SRAM clock pin over the registers that drive its inputs or take its outputs
+    set register_middles [dict create]
+    foreach entry [dict get $middles clk] {
+        dict set register_middles {*}$entry
+    }
+    set block_mean [dict get $result clk_register_mean_ns]
+    set leads {}
+    set block_leads {}
+    dict for {name middle} $sram_middles {
+        set sram [get_property [dict get $sram_pins $name] instance]
+        set sram_name [get_full_name $sram]
+        set inputs [lmap pin [get_pins -of_objects $sram -filter "direction == input"] {
+            expr {[regexp {^A_(ADDR|DIN|BM|MEN|WEN|REN)} [get_property $pin lib_pin_name]] ? $pin : [continue]}
+        }]
+        set outputs [get_pins -of_objects $sram -filter "direction == output"]
+
+        # only repair buffers and inverters may stand between the SRAM and its registers
+        set cone [concat [get_fanin -to $inputs -only_cells -flat -trace_arcs all] \
+            [get_fanout -from $outputs -only_cells -flat -trace_arcs all]]
+        foreach cell $cone {
+            set cell_name [get_full_name $cell]
+            if {$cell_name eq "" || $cell_name eq $sram_name} continue
+            set lib_cell [get_lib_cells -of_objects $cell]
+            if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]
+                || [llength [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]]
+                || ![llength [get_pins -quiet -of_objects $cell -filter "direction == input"]]} continue
+            stop "$cell_name ([get_property $lib_cell name]) stands between $sram_name and its registers"
+        }
+
+        set registers {}
+        foreach pin [get_fanin -to $inputs -startpoints_only -flat -trace_arcs all] {
+            if {[get_property $pin is_port]} {
+                stop "$sram_name is driven from the port [get_full_name $pin], not from a register"
+            }
+            if {[get_property $pin is_register_clock]} {
+                lappend registers [get_full_name $pin]
+            } elseif {[llength [get_pins -quiet -of_objects [get_property $pin instance] -filter "direction == input"]]} {
+                stop "$sram_name is driven from [get_full_name $pin], not from a register"
+            }
+        }
+        foreach pin [get_fanout -from $outputs -endpoints_only -flat -trace_arcs all] {
+            if {[get_property $pin is_port]} {
+                stop "$sram_name reaches the port [get_full_name $pin], not a register"
+            }
+            set cell [get_property $pin instance]
+            if {[get_full_name $cell] eq $sram_name} continue
+            set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+            if {[llength $clock_pin] != 1} {
+                stop "$sram_name reaches [get_full_name $pin], not a register"
+            }
+            lappend registers [get_full_name $clock_pin]
+        }
+        set registers [lsort -unique $registers]
+        if {[llength $registers] == 0} {
+            stop "no register at the pins of $sram_name"
+        }
+        set sum 0.0
+        foreach register $registers {
+            if {![dict exists $register_middles $register]} {
+                stop "$register at the pins of $sram_name is not clocked by clk"
+            }
+            set sum [expr {$sum + [dict get $register_middles $register]}]
+        }
+        set lead [expr {$sum / [llength $registers] - $middle}]
+        set block_lead [expr {$block_mean - $middle}]
+
+        # worst hold slack at its inputs, none at the tied mask pins
+        set hold ""
+        foreach pin $inputs {
+            set slack [get_property $pin slack_min]
+            if {[string is double -strict $slack] && abs($slack) < 1e6 && ($hold eq "" || $slack < $hold)} {
+                set hold $slack
+            }
+        }
+        dict set result sram_lead_ns/$sram_name [list $lead $block_lead [llength $registers] $hold]
+        lappend leads [list $sram_name $lead]
+        lappend block_leads [list $sram_name $block_lead]
+        puts "sram lead [format %.3f $lead] ns at $sram_name over [llength $registers] registers,\
+            [format %.3f $block_lead] ns over the block's, hold slack [expr {$hold eq "" ? "none" : [format %.3f $hold]}] ns"
+    }
+    set leads [lsort -real -index 1 $leads]
+    set block_leads [lsort -real -index 1 $block_leads]
     dict set result sram_count [llength $leads]
     dict set result sram_lead_min_ns [lindex $leads 0 1]
-    dict set result sram_lead_min_pin [lindex $leads 0 0]
+    dict set result sram_lead_min_sram [lindex $leads 0 0]
     dict set result sram_lead_max_ns [lindex $leads end 1]
-    dict set result sram_lead_max_pin [lindex $leads end 0]
-    foreach lead $leads {
-        puts "sram lead [format %.3f [lindex $lead 1]] ns at [lindex $lead 0]"
-    }
+    dict set result sram_lead_max_sram [lindex $leads end 0]
+    dict set result sram_block_lead_min_ns [lindex $block_leads 0 1]
+    dict set result sram_block_lead_max_ns [lindex $block_leads end 1]
 
     # a partition's tree counts from the first cells on its clock net, so the short
     # wire from its pin to them is charged to the top
@@ -217,16 +297,6 @@ if {$scope eq "flat"} {
         }
         dict set result partition_pin_ns/$partition $entry_arrival
         dict set result partition_insertion_ns/$partition [expr {$latest - $entry_arrival}]
-
-        # the leads inside the partition against its own registers, as the partition alone sees them
-        set own [lmap entry [dict get $middles clk] {
-            expr {[string match $partition/* [lindex $entry 0]] ? [lindex $entry 1] : [continue]}
-        }]
-        set own_mean [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
-        set own_leads [lsort -real [lmap {name middle} $sram_middles {
-            expr {[string match $partition/* $name] ? $own_mean - $middle : [continue]}
-        }]]
-        dict set result partition_sram_leads_ns/$partition [list [lindex $own_leads 0] [lindex $own_leads end]]
     }
 }
 

@@ -1,4 +1,5 @@
 set folder [lindex $argv 0]
+set pending [expr {$argc > 1 ? [lindex $argv 1] : "signoff/pending"}]
 set corners {slow typ fast}
 set modes {func shift}
 
@@ -9,11 +10,32 @@ set skew_limit 0.7
 set lead_window {0.7 0.8}
 set lead_corner slow
 
+# a miss stays open, not failed, while signoff/pending lists its kind as flat_timing/KIND
+set listed {}
+if {[file exists $pending]} {
+    set handle [open $pending]
+    foreach line [split [read $handle] \n] {
+        set key [lindex [split [string trim $line]] 0]
+        if {[string match flat_timing/* $key]} {
+            dict set listed [string range $key [string length flat_timing/] end] 0
+        }
+    }
+    close $handle
+}
+
 set failures 0
+set open_misses 0
 proc judge {item passed detail} {
-    global failures
-    puts "[expr {$passed ? "PASS" : "FAIL"}] $item: $detail"
-    if {!$passed} {
+    global failures open_misses listed
+    set kind [lindex [split $item /] 0]
+    if {$passed} {
+        puts "PASS $item: $detail"
+    } elseif {[dict exists $listed $kind]} {
+        puts "OPEN $item: $detail (listed in signoff/pending)"
+        dict incr listed $kind
+        incr open_misses
+    } else {
+        puts "FAIL $item: $detail"
         incr failures
     }
 }
@@ -67,7 +89,7 @@ foreach corner $corners {
         set case $corner/$mode
         set missing [lmap key {setup_ns hold_ns clk_insertion_ns clk_deepest_sink clk_skew_ns clk_registers
             clk_earliest_register clk_latest_register sram_count sram_lead_min_ns sram_lead_max_ns
-            sram_lead_min_pin sram_lead_max_pin} {expr {[dict exists $result $key] ? [continue] : $key}}]
+            sram_lead_min_sram sram_lead_max_sram sram_block_lead_min_ns sram_block_lead_max_ns} {expr {[dict exists $result $key] ? [continue] : $key}}]
         if {[llength $missing]} {
             judge figures/$case 0 "flat result without [join $missing {, }]"
             continue
@@ -88,16 +110,44 @@ foreach corner $corners {
         judge skew/$case [expr {[dict get $result clk_skew_ns] <= $skew_limit}] \
             "[ns [dict get $result clk_skew_ns]] ns over [dict get $result clk_registers] registers, [dict get $result clk_earliest_register] to [dict get $result clk_latest_register], at most $skew_limit"
         lassign $lead_window low high
-        set lead_detail "[ns [dict get $result sram_lead_min_ns]] to [ns [dict get $result sram_lead_max_ns]] ns over [dict get $result sram_count] SRAMs ([dict get $result sram_lead_min_pin] least, [dict get $result sram_lead_max_pin] most)"
-        if {$corner eq $lead_corner} {
-            judge sram_lead/$case [expr {[dict get $result sram_lead_min_ns] >= $low && [dict get $result sram_lead_max_ns] <= $high}] \
-                "$lead_detail, window $low to $high"
-        } else {
-            puts "note sram_lead/$case: $lead_detail, judged at the $lead_corner corner only"
+        set sram_leads [dict filter $result key sram_lead_ns/*]
+        if {[dict size $sram_leads] == 0 || [dict size $sram_leads] != [dict get $result sram_count]} {
+            judge figures/$case 0 "[dict size $sram_leads] SRAM leads for [dict get $result sram_count] SRAMs"
         }
-        dict for {key value} $result {
-            if {![string match partition_sram_leads_ns/* $key]} continue
-            puts "note partition_sram_lead/[lindex [split $key /] 1]/$case: [ns [lindex $value 0]] to [ns [lindex $value 1]] ns against the partition's own registers"
+        set partitions [lmap key [dict keys [dict filter $result key partition_insertion_ns/*]] {lindex [split $key /] 1}]
+        set levels [dict create]
+        set holds {}
+        dict for {key figures} $sram_leads {
+            set sram [string range $key [string length sram_lead_ns/] end]
+            lassign $figures lead block_lead registers hold
+            set level rrf_top
+            foreach partition $partitions {
+                if {[string match $partition/* $sram]} {
+                    set level rrf_engine
+                }
+            }
+            dict lappend levels $level $lead
+            if {$hold ne ""} {
+                lappend holds [list $sram $hold]
+            }
+            if {$corner eq $lead_corner} {
+                judge sram_lead/$sram/$case [expr {$lead >= $low && $lead <= $high}] \
+                    "[ns $lead] ns over the $registers registers at its pins, window $low to $high\
+                    ([ns $block_lead] ns over the block's mean, hold slack [expr {$hold eq "" ? "none" : [ns $hold]}] ns)"
+            }
+        }
+        set by_level [join [lmap {level values} $levels {
+            set values [lsort -real $values]
+            string cat "$level [ns [lindex $values 0]] to [ns [lindex $values end]]"
+        }] ", "]
+        puts "note sram_lead/$case: [ns [dict get $result sram_lead_min_ns]] to [ns [dict get $result sram_lead_max_ns]] ns over\
+            [dict get $result sram_count] SRAMs, each against the registers at its pins ($by_level,\
+            [dict get $result sram_lead_min_sram] least, [dict get $result sram_lead_max_sram] most)"
+        puts "note sram_block_lead/$case: [ns [dict get $result sram_block_lead_min_ns]] to\
+            [ns [dict get $result sram_block_lead_max_ns]] ns against the mean of every clk register, not judged"
+        if {[llength $holds]} {
+            set worst [lindex [lsort -real -index 1 $holds] 0]
+            puts "note sram_hold/$case: worst hold slack at SRAM inputs [ns [lindex $worst 1]] ns at [lindex $worst 0]"
         }
         if {[dict exists $result pclk_insertion_ns]} {
             puts "note pclk/$case: insertion [ns [dict get $result pclk_insertion_ns]] ns, skew [ns [dict get $result pclk_skew_ns]] ns over [dict get $result pclk_registers] registers"
@@ -105,5 +155,17 @@ foreach corner $corners {
     }
 }
 
-puts "[expr {$failures ? "FAIL" : "PASS"}]: flat timing, $failures misses"
+dict for {kind count} $listed {
+    if {$count == 0} {
+        puts "FAIL pending/flat_timing/$kind: nothing fails under this row of signoff/pending, which must then go"
+        incr failures
+    }
+}
+if {$failures} {
+    puts "FAIL: flat timing, $failures misses, $open_misses listed"
+} elseif {$open_misses} {
+    puts "OPEN: flat timing, $open_misses misses, all listed in signoff/pending"
+} else {
+    puts "PASS: flat timing, 0 misses"
+}
 exit [expr {$failures ? 1 : 0}]

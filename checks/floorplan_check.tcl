@@ -253,34 +253,46 @@ if {$level eq "rrf_top"} {
     }
 }
 
-# scan chains, traced through buffers from each scan input
-proc buffer_output {iterm} {
+# scan chains, traced from each scan input through buffers and the inverter pairs
+# that timing repair adds
+proc repeater_output {iterm} {
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-        return [[$inst findITerm X] getNet]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] ne "A"} {
+        return ""
+    }
+    if {[string match sg13g2_buf_* $master]} {
+        return [list [[$inst findITerm X] getNet] 0]
+    }
+    if {[string match sg13g2_inv_* $master]} {
+        return [list [[$inst findITerm Y] getNet] 1]
     }
     return ""
 }
-proc next_in_chain {net} {
+proc next_in_chain {net {inverted 0}} {
     set found {}
-    set pending [list $net]
+    set pending [list [list $net $inverted]]
+    set seen {}
     while {[llength $pending]} {
-        set pending [lassign $pending net]
-        if {$net eq "NULL" || $net eq ""} continue
+        set pending [lassign $pending step]
+        lassign $step net inverted
+        if {$net eq "NULL" || $net eq "" || [dict exists $seen $net]} continue
+        dict set seen $net 1
         foreach bterm [$net getBTerms] {
             if {[string match scan_out* [$bterm getName]]} {
-                lappend found [list port [$bterm getName]]
+                lappend found [list port [$bterm getName] $inverted]
             }
         }
         foreach iterm [$net getITerms] {
             set pin [[$iterm getMTerm] getName]
             set master [[$iterm getInst] getMaster]
             if {$pin eq "SCD"} {
-                lappend found [list flop [$iterm getInst]]
+                lappend found [list flop [$iterm getInst] $inverted]
             } elseif {[$master getName] eq $::engine_master && [string match scan_in* $pin]} {
-                lappend found [list partition $iterm]
-            } elseif {[set out [buffer_output $iterm]] ne ""} {
-                lappend pending $out
+                lappend found [list partition $iterm $inverted]
+            } elseif {[set out [repeater_output $iterm]] ne ""} {
+                lassign $out next flip
+                lappend pending [list $next [expr {$inverted ^ $flip}]]
             }
         }
     }
@@ -311,6 +323,7 @@ proc clock_port {iterm} {
 
 set own_chains 0
 set chain_count 0
+set chained_flops 0
 foreach bterm [lsort [lmap bterm [$block getBTerms] {
     if {![string match scan_in* [$bterm getName]]} continue
     $bterm getName
@@ -321,19 +334,20 @@ foreach bterm [lsort [lmap bterm [$block getBTerms] {
     set clocks {}
     set ending ""
     set fault ""
+    set inverted 0
     while {$fault eq "" && $ending eq ""} {
         if {[llength $steps] != 1} {
             set fault "[llength $steps] successors after [llength $flops] flops"
             break
         }
-        lassign [lindex $steps 0] kind what
+        lassign [lindex $steps 0] kind what inverted
         switch $kind {
             port {
                 set ending $what
             }
             partition {
                 set chain_pin [string map {scan_in scan_out} [[$what getMTerm] getName]]
-                set steps [next_in_chain [[[$what getInst] findITerm $chain_pin] getNet]]
+                set steps [next_in_chain [[[$what getInst] findITerm $chain_pin] getNet] $inverted]
                 lappend flops "through [[$what getInst] getName]"
             }
             flop {
@@ -343,7 +357,7 @@ foreach bterm [lsort [lmap bterm [$block getBTerms] {
                 }
                 lappend flops [$what getName]
                 dict set clocks [clock_port [$what findITerm CLK]] 1
-                set steps [next_in_chain [[$what findITerm Q] getNet]]
+                set steps [next_in_chain [[$what findITerm Q] getNet] $inverted]
             }
         }
     }
@@ -356,15 +370,17 @@ foreach bterm [lsort [lmap bterm [$block getBTerms] {
     set through [lsearch -glob -all $flops "through *"]
     if {[llength $through]} {
         judge chain/$bterm [expr {$ending eq $expected && [llength $flops] == 1}] \
-            "passes [lindex $flops 0] to $ending"
+            "passes [lindex $flops 0] to $ending[expr {$inverted ? ", inverted outside it" : ""}]"
         continue
     }
     incr own_chains
     set length [llength $flops]
+    incr chained_flops $length
     set last [lindex $flops end]
     set passed [expr {$ending eq $expected && $length > 0 && $length <= 3000 && [dict size $clocks] == 1 \
         && ![string match $synchronizer_first_stage $last]}]
-    judge chain/$bterm $passed "$length flops on [dict keys $clocks] to $ending, ending on $last"
+    set polarity [expr {$inverted ? ", inverted" : ""}]
+    judge chain/$bterm $passed "$length flops on [dict keys $clocks] to $ending$polarity, ending on $last"
 }
 if {$level eq "rrf_engine"} {
     judge chains [expr {$own_chains == 4 && $chain_count == 4}] "$own_chains own chains of $chain_count"
@@ -384,6 +400,7 @@ set plain [lmap inst $cells {
     $inst getName
 }]
 judge scan_swap [expr {[llength $plain] == 0}] "$scan_flop_count mux-d flops, [llength $plain] plain flops left"
+judge chained [expr {$chained_flops == $scan_flop_count}] "$chained_flops of $scan_flop_count mux-d flops on the level's own chains"
 
 puts "[expr {$failures ? "FAIL" : "PASS"}]: $failures misses in $def"
 exit [expr {$failures ? 1 : 0}]

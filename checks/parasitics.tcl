@@ -15,17 +15,26 @@ read_sdc $sdc
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 
-# a routed layout is extracted, a placed one estimated; either serves every corner
+# a routed layout is extracted, a placed one estimated
 set folder $::env(CHECK_PARASITICS)
 file mkdir $folder
-if {$::env(CHECK_PARASITICS_FROM) eq "routing"} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $folder/nominal.spef
-} else {
-    estimate_parasitics -placement -spef_file $folder/nominal.spef
-}
 foreach corner [dict keys $corner_libs] {
     file delete $folder/$corner.spef
-    file link -symbolic $folder/$corner.spef nominal.spef
+}
+if {$::env(CHECK_PARASITICS_FROM) eq "routing"} {
+    # The kit's extraction rules are nominal only. The slow corner takes 1.12 times
+    # their capacitance and the fast corner 0.88 times, as sign-off derives max and min
+    # RC. Each adjust_rc scales the extracted values, not those of the one before.
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $folder/typ.spef
+    adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+    write_spef $folder/slow.spef
+    adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+    write_spef $folder/fast.spef
+} else {
+    estimate_parasitics -placement -spef_file $folder/nominal.spef
+    foreach corner [dict keys $corner_libs] {
+        file link -symbolic $folder/$corner.spef nominal.spef
+    }
 }
 puts "parasitics of $level from the $::env(CHECK_PARASITICS_FROM) of [file tail $::env(CHECK_DEF)] in $folder"

@@ -24,6 +24,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched by the layout flow"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "The partition takes its reset already synchronized by the top, whose reset synchronizers read test_mode, and its clock gates take their test enable from scan_en. The port stays so that the partition's pins match the top's instances and the LEF."
+
 # port budgets of the partition, derived from the top's floorplan in doc/partition_budgets.rst
 [[timing.port]]
 name = ["*"]

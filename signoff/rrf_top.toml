@@ -30,6 +30,72 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched by the layout flow"
 
+# inputs that the interface ignores
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "Registers are 32-bit words, and the interface ignores address bits 1:0."
+
+[[allow]]
+what = "unread_input"
+names = ["s_hit_tkeep[1]", "s_hit_tkeep[2]", "s_hit_tkeep[3]", "s_hit_tkeep[5]", "s_hit_tkeep[6]", "s_hit_tkeep[7]"]
+reason = "Bits 0 and 4 mark the lower and upper hit of a beat. The interface ignores the other bits of s_hit_tkeep."
+
+[[allow]]
+what = "unread_input"
+names = ["penable"]
+reason = "The bridge opens a transfer in its setup phase (psel high, no transfer open, pready low) and drives pready only in the cycles after it. APB always follows a setup phase with its access phase, so penable tells the bridge nothing more."
+
+# configuration crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_config_cdc.acknowledge_level"]
+reason = "Request and acknowledge of the four-phase configuration handshake. Each is a register held until the other side answers, and each crosses through a two-flop rrf_synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.request_write", "u_apb_bridge.request_address", "u_apb_bridge.request_write_data"]
+reason = "The bridge loads the held direction, address and data only while no request is open and keeps them until the synchronized acknowledge returns. The clk side reads them only while access_valid is set, which follows the synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.response_read_data", "u_config_cdc.response_error"]
+reason = "The response loads in the cycle that raises the acknowledge and holds until the next access completes. The bridge takes it only on the synchronized acknowledge."
+
+# resets, released through synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "The core reset asserts asynchronously and is released through rrf_reset_synchronizer, once for the top and once beside each partition."
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "The APB reset asserts asynchronously and is released through rrf_reset_synchronizer on pclk."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.u_sync.q"]
+modes = ["func"]
+reason = "The synchronized core reset clears the pclk synchronizer that carries the core-in-reset flag to the bridge. The flag asserts with the reset and is released after two pclk flops."
+
+# test inputs in functional mode
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_engine*.scan_in"]
+modes = ["func"]
+reason = "scan_en is 0 in functional mode, so a partition's scan input reaches only the unselected scan input of the first flop of its chain. The partition's timing view keeps the arc, which the crossing search follows."
+
+# resets in shift mode
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode is 1 in shift mode and holds every rrf_reset_synchronizer output inactive, so the raw resets reach only the synchronizers' own flops, which then shift like any other."
+
 # scan ports in shift mode, the project's own budget
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
