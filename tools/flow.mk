@@ -38,7 +38,7 @@ ENGINE_SDC := constraints/rrf_engine_func.sdc constraints/rrf_engine_ports.sdc
 TOP_SDC := constraints/rrf_top_func.sdc constraints/rrf_top_ports.sdc
 
 .PHONY: synth-engine place-engine route-engine gds-engine views-engine synth-top place-top route-top gds-top \
-	ci-route route-drc check-floorplan FORCE
+	ci-route route-drc check-floorplan check-tools FORCE
 FORCE:
 
 # a run's log stays in the build folder and its tail is shown when the run fails
@@ -156,3 +156,12 @@ check-floorplan: $(ENGINE_PLACED_DEF) $(TOP_PLACED_DEF)
 	$(OPENROAD) -no_init -exit checks/floorplan_check.tcl
 	FLOW_LEVEL=rrf_top FLOW_BUILD=$(TOP_DIR) FLOW_ENGINE_VIEWS=$(ENGINE_VIEWS) \
 	$(OPENROAD) -no_init -exit checks/floorplan_check.tcl
+
+# every tool that the flow, the checks and sign-off call
+REQUIRED_TOOLS := signoff verilator yosys openroad klayout tclsh python3 $(GATESYN) $(LAYPNR) $(POPPY) eqcheck
+check-tools:
+	@missing=0; \
+	for tool in $(REQUIRED_TOOLS); do \
+		command -v $$tool > /dev/null 2>&1 || { echo "missing tool: $$tool"; missing=1; }; \
+	done; \
+	exit $$missing
