@@ -228,8 +228,12 @@ At the slow corner the SRAM's clock-to-output is 5.1 ns and its address, data an
 mask hold 0.85 to 0.98 ns (0.33 to 0.46 ns at the fast corner). Three rules follow.
 Every SRAM output goes straight into a register at its pins, with no logic before
 it. Every SRAM input is driven straight from a register. Each SRAM clock pin is
-taken from a point of the tree that arrives 0.7 to 0.8 ns ahead of the registers'
-clock at the slow corner. With ``sg13g2_sdfrbpq_1`` at 0.295 ns derated
+taken from a point of the tree that arrives 0.7 to 0.8 ns at the slow corner ahead
+of the clock of the registers at the SRAM's pins. These are the registers that drive
+its address, data, mask and control inputs and those that its outputs feed, through
+any buffers and inverters added by repair. The lead is the mean of their clock
+arrivals less the arrival at the SRAM clock pin, each taken midway between the early
+and late arrival. With ``sg13g2_sdfrbpq_1`` at 0.295 ns derated
 clock-to-output, a lead of 0.63 to 0.78 ns covers the input hold without hold cells,
 and the read path keeps about 1.3 ns of slack (6.25 - 5.1 + 0.75 - setup and
 uncertainty). The lead is a stated offset of the SRAM clock pins; the 0.7 ns skew
@@ -262,11 +266,11 @@ as built at one fit lane:
 ====================  ======================  =========================  ==========================================
 item                  plan                    as built                   place
 ====================  ======================  =========================  ==========================================
-die                   3,000 x 2,000 um        3,012.0 x 2,007.2 um,      no border: partitions reach the die edges
-                                              6.05 mm², 1.50:1
-partitions            1,480 x 820 um each     1,486.1 x 835.4 um each    two rows of two, the north pair mirrored
+die                   3,000 x 2,000 um        3,012.0 x 2,018.5 um,      no border: partitions reach the die edges
+                                              6.08 mm², 1.49:1
+partitions            1,480 x 820 um each     1,486.1 x 840.4 um each    two rows of two, the north pair mirrored
                                                                          about x, pin edges facing the spine
-spine (top logic)     3,000 x 360 um          3,012.0 x 336.4 um         between the rows, across the whole width
+spine (top logic)     3,000 x 360 um          3,012.0 x 337.7 um         between the rows, across the whole width
 channels              40 um                   39.84 um                   routing and repeaters only, one north and
                                                                          one south at the die's vertical center
 ====================  ======================  =========================  ==========================================
@@ -287,12 +291,34 @@ edges face the channel of the bank pipelines, with the vote generator beside it,
 and the hit store faces the refit lanes near the pin edge. SRAMs are never rotated by
 90 degrees.
 
+Routing changed the plan in these places:
+
+- The top's four hit SRAMs are stacked at the west end of the spine and cover the
+  first 873 um of the north partitions' pin edges, so a partition's pins run only
+  from x = 893.3 um to 1,466.1 um along its pin edge, with its ``clk`` pin at about
+  x = 1,179.8 um, the middle of the pins rather than of the edge. Pins keep 2 um
+  from each TopMetal1 strap pair.
+- A partition's rows end 1.26 um short of its pin edge. Its edge rail and the grid's
+  via pads otherwise stood up to 0.63 um past its outline, against the top's Metal1
+  to Metal4 wires at the edge (88 DRC markers). The die height is rounded up to
+  whole rows.
+- The hit store sits at the partition's east end, its top edge 100 um below the pin
+  edge, so that the pin edge's routing reaches the refit lanes above it.
+- The seed SRAM stands just east of the north channel with its top edge against the
+  spine's top, and the reorder SRAM at the spine's east end, in the middle of the
+  spine's height.
+
 Clock tree
 ----------
 
 ``clk`` enters on the south edge at the channel's mouth, runs up the south channel to
-the spine's center and is spread along the spine to the partitions' clock pins at
-the middle of their pin edges. Insertion delay is at most 3.0 ns within a partition
+the spine's center and is spread along the spine to the partitions' clock pins.
+The four partition clock pins are taken off the top's general tree and fed by a
+balanced H trunk of their own from the root, with an ``sg13g2_buf_4`` beside each
+pin, so that they arrive within a few picoseconds of each other. The top's own
+registers start behind a chain of buffers at the root, sized so that their mean
+arrival equals the partitions' registers (the pin arrival plus the partition's
+mean register latency from its timing view). Insertion delay is at most 3.0 ns within a partition
 and at most 5.1 ns from the block's clock pin to any sink; the skew over all
 registers of the block, measured flat, is at most 0.7 ns, because the readout and
 trigger neighbours exchange data with the block unretimed. The top's tree is
