@@ -39,11 +39,9 @@ early: $(ENGINE_PLACED_DEF) $(TOP_PLACED_DEF) views-engine
 	signoff run signoff/rrf_engine.toml --early $(ENGINE_PLACED_DEF) --out build/signoff-early/rrf_engine
 	signoff run signoff/rrf_top.toml --early $(TOP_PLACED_DEF) --out build/signoff-early/rrf_top
 
-# the README's layout picture, from the top's last layout
-PICTURE_DEF ?= $(TOP_PLACED_DEF)
-doc/layout.png: flow/readme_picture.tcl
-	FLOW_LEVEL=rrf_top FLOW_BUILD=$(TOP_DIR) FLOW_ENGINE_VIEWS=$(ENGINE_VIEWS) PICTURE_DEF=$(PICTURE_DEF) PICTURE_OUT=$@ \
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/readme_picture.tcl > build/readme_picture.log 2>&1
+# the README's layout picture, from the top's merged GDS
+doc/layout.png: $(TOP_GDS) flow/readme_picture.py
+	$${PYTHON_EXE:-python3} flow/readme_picture.py $(TOP_GDS) $@ > build/readme_picture.log 2>&1 || { cat build/readme_picture.log; exit 1; }
 
 picture: doc/layout.png
 

@@ -7,46 +7,65 @@ returns one identified result an event, in event order. It is implemented in IHP
 SG13G2 at 160 MHz as two levels: the partition `rrf_engine`, hardened once and placed
 four times, under the top `rrf_top`, with 26 SRAMs of 256x32 in all.
 
-![rrf_top placed](doc/layout.png)
+![rrf_top routed, merged GDS, signal metals](doc/layout.png)
 
-**Status: not signed off.** The RTL, the testbench and both levels through placement
-are complete at full size; clock trees, routing and the full sign-off run are open.
+**Status: not signed off.** Both levels are taken from the frozen RTL to GDS at full
+size, and `signoff run` has run in full at both levels in both modes. The partition
+fails one setup path by 0.031 ns, and the top fails only the check that reads the
+partition's verdict. The RTL is frozen (runs/rtl_freeze.rst).
 
 ## Targets and measured results
 
-Figures from commit `5e0e032` (RTL and flow as landed with it), runs named in the last column.
+Sign-off figures are from the full runs of `signoff run` on the layouts built from
+commit `f32df72` (RTL of `79c7f34`, partition sign-off started 18:10 and top 18:48 on
+2026-12-24, runs/routed_signoff.rst). Flat figures are from the project's own flat
+timing check on the same layouts. Slow corner for setup and clocks, fast for hold.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 160 MHz (6.25 ns) | placed WNS +0.148 ns (rrf_engine), +0.210 ns (rrf_top), ideal clocks, slow corner | `make ci-flow`, runs/runs.csv |
-| workload throughput | at most 400 cycles a 40-hit event | 362 (one fit lane) | bench `test=workload`, runs/fit_lanes.rst |
-| die | 3:2, at most 7 mm² | 3,012.0 x 2,007.2 um, 6.05 mm² | `make ci-flow` |
-| starting utilization | 62% at both levels | 61.8% and 61.8% at floorplan | `make check-floorplan` |
+| core clock, partition | 160 MHz (6.25 ns) | setup -0.031 ns (one port path, 2 of 9,334 endpoints), hold +0.051 ns | sign-off, `slack` |
+| core clock, top | 160 MHz (6.25 ns) | setup +0.258 ns, hold +0.060 ns | sign-off, `slack` |
+| flat timing, whole block | no negative slack | setup -0.0004 ns (refit solver, 1.12 x wire capacitance), hold +0.027 ns | `make check-flat-timing` |
+| workload throughput | at most 400 cycles a 40-hit event | 361 (one fit lane) | bench `test=workload` |
+| die | 3:2, at most 7 mm² | 3,012.00 x 2,018.52 um, 6.08 mm², 1.49:1 | sign-off figures |
+| starting utilization | 62% at both levels | 61.7% (partition), 61.5% (top) at floorplan | runs/rtl_freeze.rst |
 | channels between partitions | at most 40 um | 39.84 um | `make check-floorplan` |
-| partition cells | estimate 26,500 | 29,303 (synthesis, one fit lane) | `make synth-engine` |
-| top cells | estimate 22,000 | 17,060 (synthesis) | `make synth-top` |
-| coverage | 90% lines and branches | 99.6% lines, 98.9% branches | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 control | 93.3%, 80.0% | `signoff --only mutants` |
-| insertion delay, skew, SRAM lead | 5.1 ns, 3.0 ns, 0.7 ns, 0.7 to 0.8 ns | not yet measured (no clock tree) | |
-| hold buffers | under 2% of cell area | not yet measured | |
-| static IR drop | 1% a level | not yet measured | |
+| partition cells | estimate 26,500 | 29,550 (synthesis, one fit lane) | sign-off, `size` |
+| top cells | estimate 22,000 | 17,050 (synthesis) | sign-off, `size` |
+| insertion delay | 5.1 ns from the clock pin, 3.0 ns in a partition | 2.655 ns flat, 1.57 ns in a partition | `make check-flat-timing` |
+| register skew, whole block | 0.7 ns | 0.217 ns flat | `make check-flat-timing` |
+| SRAM clock lead | 0.7 to 0.8 ns | partitions 0.733 to 0.762 ns, top 0.626 to 0.668 ns (open) | `make check-flat-timing` |
+| hold cells | under 2% of cell area | 0.04% over the block | `make check-hold-area` |
+| static IR drop | 1% a level | 0.085% (partition), 0.224% (top) | sign-off, `ir` |
+| DRC, LVS | clean | clean at both levels | sign-off, `drc`, `lvs` |
+| coverage | 90% lines and branches | top 99.6% and 98.9%, partition 99.4% and 98.6% | `make test` |
+| mutants | 85% of all, 70% of control | 93.3%, 85.0% | `make test` |
 
 ## What is closed and what is open
 
-Closed: specification and interface (doc/), the design review table, the reference
-model and its vectors, two Murphi models (`make model`), the RTL at full size, the
-bench (ten runs, all passing in the sign-off runner), coverage and mutants at the
-top, synthesis and placement of both levels on the designed floorplan within the
-issue's 5% of the period.
+Closed: the specification, interface and integration notes (doc/), the design review,
+the reference model and its vectors, two Murphi models (`make model`), the RTL at full
+size (frozen), the bench (twelve runs at both levels, RTL and gate level), coverage
+and mutants, scan insertion and stitching, clock trees, routing, GDS of both levels
+with the partition merged into the top, and the project's own checks (equivalence of
+both routed levels with the RTL, four-state, scan flush, hold area, flat timing),
+each seen to fail on its bad input. CI routes both levels.
 
-Open: clock trees, routing, GDS, the full sign-off run at both levels, the project's
-own clock, hold-area, flat-timing, scan-shift and four-state checks, equivalence in
-CI, and the kit-update ECO. A first routed partition exists outside the landed flow
-(slow-corner WNS +0.58 ns, hold +0.20 ns slow and +0.07 ns fast, register skew
-0.09 ns, one SRAM clock lead at 0.696 ns against 0.70 to 0.80 ns); its stages are not
-landed yet. The locked cell limits are twice the statement of work's estimates; this
-is listed in `signoff/pending`. A known RTL fault, found by a bench case that has not landed yet: with a one-row pattern and events of one to three hits sent back to back, an engine can finish voting a new event before its peak scan of the previous event has cleared the banks, so later results carry stale counts and the block then stops returning results (peak finder assertion `scan_idle_at_votes_done`). The landed runs do not reach it. The bench's 16-row figure reads about 10% short
-because its window ends on a group of four results (runs/fit_lanes.rst).
+Open, each listed in `signoff/pending`:
+
+- the partition's setup path from `config_address[6]` to the configuration read data
+  (-0.031 ns), which the layout tool's own extraction reads with 0.47 ns to spare, so
+  its repair left it; a scripted ECO on the routed partition is the next step;
+- the top's `levels` check, which fails while the partition's run fails;
+- the top's six SRAM clock leads (0.626 to 0.668 ns against their own registers),
+  because the flow aimed them at the block's mean register arrival;
+- flat setup of -0.0004 ns inside the refit solver;
+- the locked cell limits, which are twice the statement of work's estimates.
+
+The five surviving mutants are argued unobservable at the ports in
+doc/verification.rst. The bench's 16-row figure reads about 10% short because its
+measuring window ends on a group of four results (runs/fit_lanes.rst). The kit-update
+ECO has not started.
 
 ## Building and testing
 
@@ -55,13 +74,17 @@ The test command, which CI runs first:
     make test
 
 It needs the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed
-off), Verilator, Yosys, OpenROAD, Python 3 and the tools listed in `tools/README.rst`
-(synthesis, the placer and router, the simulator and the equivalence checker).
-`make help` lists the other targets: `make ci-flow` synthesizes and places both
-levels, `make early` runs the constraint checks on the placed levels,
-`make check-floorplan` holds them to the floorplan and scan targets, `make model`
-runs the protocol models (needs the `rumur` package), and `make vectors`
-regenerates the bench's vectors from the reference model.
+off), Verilator, Yosys, OpenROAD, KLayout, Python 3, Tcl and the tools listed in
+`tools/README.rst` (synthesis, the placer and router, the simulator and the
+equivalence checker); `make check-tools` lists any that are missing. `make help`
+lists the other targets: `make ci-route` takes both levels through detailed routing,
+`make gds-top` to the merged GDS, `make early` and `make check-floorplan` check the
+placed levels, the `check-*` targets run the project's own checks (with
+`CHECK_STAGE=routed` on the routed layouts), and `make signoff` rebuilds both levels
+to GDS and runs `signoff run` at both levels and every own check (about 45 minutes).
+`make model` runs the protocol models (needs the `rumur` package), `make vectors`
+regenerates the bench's vectors from the reference model, and `make picture` draws
+the picture above from the top's GDS.
 
 ## Layout of the repository
 
