@@ -18,8 +18,8 @@ partition's verdict. The RTL is frozen (runs/rtl_freeze.rst).
 
 Sign-off figures are from the full runs of `signoff run` on the layouts built from
 commit `f32df72` (RTL of `79c7f34`, partition sign-off started 18:10 and top 18:48 on
-2026-12-24, runs/routed_signoff.rst). Flat figures are from the project's own flat
-timing check on the same layouts. Slow corner for setup and clocks, fast for hold.
+2026-12-24, runs/routed_signoff.rst). Figures of the own checks (`make check-*`) are from CI's
+clean build of commit `5f39020`, whose flow and RTL are those of `f32df72`. Slow corner for setup and clocks, fast for hold.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -35,7 +35,7 @@ timing check on the same layouts. Slow corner for setup and clocks, fast for hol
 | insertion delay | 5.1 ns from the clock pin, 3.0 ns in a partition | 2.655 ns flat, 1.57 ns in a partition | `make check-flat-timing` |
 | register skew, whole block | 0.7 ns | 0.217 ns flat | `make check-flat-timing` |
 | SRAM clock lead | 0.7 to 0.8 ns | partitions 0.733 to 0.762 ns, top 0.626 to 0.668 ns (open) | `make check-flat-timing` |
-| hold cells | under 2% of cell area | 0.04% over the block | `make check-hold-area` |
+| hold cells | under 2% of cell area | 0.02% over the block (partition 0%, top 0.13%) | `make check-hold-area` |
 | static IR drop | 1% a level | 0.085% (partition), 0.224% (top) | sign-off, `ir` |
 | DRC, LVS | clean | clean at both levels | sign-off, `drc`, `lvs` |
 | coverage | 90% lines and branches | top 99.6% and 98.9%, partition 99.4% and 98.6% | `make test` |
