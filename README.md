@@ -12,7 +12,12 @@ four times, under the top `rrf_top`, with 26 SRAMs of 256x32 in all.
 **Status: not signed off.** Both levels are taken from the frozen RTL to GDS at full
 size, and `signoff run` has run in full at both levels in both modes. The partition
 fails one setup path by 0.031 ns, and the top fails only the check that reads the
-partition's verdict. The RTL is frozen (runs/rtl_freeze.rst).
+partition's verdict.
+
+**RTL freeze** at commit `79c7f34` (runs/rtl_freeze.rst). The outline that 62%
+utilization gives from the frozen RTL's synthesis: partition 1,486.08 x 840.42 um
+(1.249 mm²), top and die 3,012.00 x 2,018.52 um (6.080 mm², 1.49:1). Later RTL changes
+need a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
