@@ -4,7 +4,10 @@ set input_db $::env(FLOW_BUILD)/11_route.odb
 source flow/open.tcl
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set reports $build/reports
+set parasitics $build/parasitics
+file mkdir $parasitics
 
 # signal nets that the router's report names
 proc flagged_nets {report} {
@@ -21,21 +24,183 @@ proc flagged_nets {report} {
 
 # those nets lose their wires and are routed again, each round with another seed,
 # because the same seed meets the same fault
-set names [flagged_nets $reports/route_drc.rpt]
-for {set seed 1} {[llength $names] && $seed <= 3} {incr seed} {
-    puts "nets routed again with seed $seed: $names"
+proc clean_route {report} {
+    global block route_top_layer reports
+    set names [flagged_nets $report]
+    for {set seed 1} {[llength $names] && $seed <= 3} {incr seed} {
+        puts "nets routed again with seed $seed: $names"
+        global_route -start_incremental
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -bottom_routing_layer Metal1 -top_routing_layer $route_top_layer -or_seed $seed \
+            -output_drc $reports/route_eco_drc.rpt -verbose 1
+        set names [flagged_nets $reports/route_eco_drc.rpt]
+    }
+}
+
+clean_route $reports/route_drc.rpt
+
+# the technology LEF's cut resistances, which setRC.tcl lowers for the estimates
+set handle [open $platform/lef/sg13g2_tech.lef]
+set layer ""
+set cut 0
+foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*LAYER\s+(\w+)} $line -> name]} {
+        set layer $name
+        set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT} $line]} {
+        set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)} $line -> ohms]} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+}
+close $handle
+
+# parasitics as sign-off extracts them, the nominal capacitance scaled for each corner
+proc load_parasitics {} {
+    global platform parasitics extraction_scale
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $parasitics/nominal.spef
+    set handle [open $parasitics/nominal.spef]
+    set text [read $handle]
+    close $handle
+    foreach {corner scale} $extraction_scale {
+        set handle [open $parasitics/$corner.spef w]
+        puts -nonewline $handle [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+        close $handle
+        read_spef -corner $corner $parasitics/$corner.spef
+    }
+}
+
+# the next drive strength of a cell's family, if the library has one that may be used
+proc stronger {lib_cell} {
+    global dont_use_cells
+    if {![regexp {^(.*)_(\d+)$} [get_name $lib_cell] -> family size]} {
+        return ""
+    }
+    set best ""
+    foreach candidate [get_lib_cells ${family}_*] {
+        set name [get_name $candidate]
+        if {![regexp "^${family}_(\\d+)$" $name -> other] || $other <= $size || $name in $dont_use_cells} continue
+        if {$best eq "" || $other < $best_size} {
+            set best $name
+            set best_size $other
+        }
+    }
+    return $best
+}
+
+# each slow output on a late path gets the next size of its cell, or a buffer beside
+# it where the library has no larger size; returns the nets whose pins change or move
+proc mend_paths {ends} {
+    global block dbu eco_slew eco_buffer resized
+    set nets {}
+    set done {}
+    foreach end $ends {
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+            set slew [get_property $pin slew_max]
+            if {$slew < $eco_slew} continue
+            set cell [get_cells -of_objects $pin]
+            set name [get_full_name $cell]
+            if {$name in $done || [get_property $cell is_sequential] || [get_property $cell is_macro]} continue
+            lappend done $name
+            set net [get_nets -of_objects $pin]
+            set load [expr {[get_property $net capacitance] * 1000}]
+            set master [get_property $cell ref_name]
+            set larger [stronger [get_property $cell liberty_cell]]
+            if {$larger ne ""} {
+                replace_cell $name $larger
+                lappend resized $name
+                foreach cell_pin [get_pins -of_objects $cell] {
+                    if {[llength [get_nets -quiet -of_objects $cell_pin]]} {
+                        lappend nets [get_full_name [get_nets -of_objects $cell_pin]]
+                    }
+                }
+                puts "timing eco: $name $master to $larger, [format %.3f $slew] ns, [format %.1f $load] fF"
+            } else {
+                lassign [[$block findInst $name] getLocation] x y
+                set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+                set buffer [insert_buffer -buffer_cell $eco_buffer -net $net -location $location \
+                    -buffer_name eco_buffer -net_name eco_net]
+                puts "timing eco: [get_full_name $buffer] after $name ($master), [format %.3f $slew] ns, [format %.1f $load] fF"
+                foreach buffer_pin [get_pins -of_objects $buffer] {
+                    lappend nets [get_full_name [get_nets -of_objects $buffer_pin]]
+                }
+            }
+            lappend nets [get_full_name $net]
+        }
+    }
+    return [lsort -unique $nets]
+}
+
+proc late_ends {} {
+    global eco_setup_margin
+    find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $eco_setup_margin
+}
+
+# rounds of edits on late paths, each placed, routed and extracted again, until they
+# keep the margin on sign-off's parasitics
+set summary [open $reports/timing_eco.rpt w]
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    load_parasitics
+    set ends [late_ends]
+    puts $summary "round $round: setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns,\
+        [llength $ends] endpoints under [format %.3f $eco_setup_margin] ns"
+    if {![llength $ends]} break
+
+    remove_fillers
     global_route -start_incremental
-    foreach name $names {
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend placed $inst
+        }
+    }
+    set resized {}
+    set nets [mend_paths $ends]
+    puts $summary "round $round: [llength $resized] cells resized, [llength $nets] nets changed"
+
+    # only the new and resized cells move
+    set fixed [lmap inst $placed {expr {[$inst getName] in $resized ? [continue] : $inst}}]
+    foreach inst $fixed {
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $fixed {
+        $inst setPlacementStatus PLACED
+    }
+
+    foreach name $nets {
         set net [$block findNet $name]
         if {$net ne "NULL" && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
     global_route -end_incremental
-    detailed_route -bottom_routing_layer Metal1 -top_routing_layer $route_top_layer -or_seed $seed \
-        -output_drc $reports/route_eco_drc.rpt -verbose 1
-    set names [flagged_nets $reports/route_eco_drc.rpt]
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer $route_top_layer \
+        -output_drc $reports/route_timing_drc.rpt -verbose 1
+    clean_route $reports/route_timing_drc.rpt
+
+    filler_placement $fill_cells
+    global_connect
+    if {![llength $nets]} break
 }
+if {$round > $eco_rounds} {
+    load_parasitics
+    puts $summary "after round $eco_rounds: setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
+}
+close $summary
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/timing_eco_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/timing_eco_hold.rpt
+
+check_placement
 check_antennas -report_file $reports/antennas_eco.rpt
 detailed_route -check_only -output_drc $reports/route_final_drc.rpt
 

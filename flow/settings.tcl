@@ -90,9 +90,9 @@ set clock_slew 0.15
 # below the middle of the window
 set sram_lead 0.73
 if {$level eq "rrf_top"} {
-    # the top's SRAM leads come out about 0.04 ns longer once routed, and the flat
-    # timing check reads them about 0.06 ns longer again against all registers
-    set sram_lead 0.62
+    # the flat timing check reads each top SRAM's lead over the registers at its own
+    # pins 0.02 to 0.05 ns longer than this stage's lead over the top's mean
+    set sram_lead 0.72
 }
 # the aim stands for the middle of the specification's window of 0.70 to 0.80 ns, and
 # the tree holds every lead within half the window of it
@@ -107,6 +107,11 @@ set partition_clock_tolerance 0.01
 # timing repair
 set hold_barred {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set hold_margin 0.05
+if {$level eq "rrf_top"} {
+    # flat timing holds the top's output ports against the mean of all registers,
+    # which the partitions' registers put up to 0.1 ns after the top's own
+    set hold_margin 0.08
+}
 set setup_margin 0.05
 # repairs add buffers and change sizes, and leave the synthesized logic as it is, so
 # that the equivalence check can pair the routed netlist with it
@@ -132,3 +137,13 @@ if {$level eq "rrf_top"} {
     set route_top_layer TopMetal1
 }
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# timing eco on the routed layout
+# sign-off scales the kit's nominal extraction rules by corner, and the eco times the
+# layout on the same parasitics, since the layout tool's own extraction read the worst
+# configuration read path 0.5 ns better than sign-off
+set extraction_scale {slow 1.12 fast 0.88}
+set eco_setup_margin 0.1
+set eco_slew 0.4
+set eco_buffer sg13g2_buf_4
+set eco_rounds 3
