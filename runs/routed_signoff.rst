@@ -48,4 +48,6 @@ Still open: the partition's setup miss, which a sizing ECO on the routed partiti
 with the sign-off extraction's parasitics should close, and with it the top's levels
 check. The partition's views would then change, so the top's trunk must be tuned
 again and flat timing rerun. The report lines are in ``routed_signoff_reports.txt``.
+The timing ECO of ``routed_timing_eco.rst`` has since closed the setup miss, and the
+top's trunk and SRAM leads were measured again there.
 Density was not checked by the DRC runs.

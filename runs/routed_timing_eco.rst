@@ -117,24 +117,24 @@ Sign-off
 --------
 
 Both levels were then signed off in full with ``--record``, the partition first.
-The report lines are in ``routed_signoff_reports.txt``.
+The partition's first run failed only on the ``signoff/pending`` row of its old
+setup miss. Once that row was gone it was run again and passed. The top's run came
+between the two, so its levels check still read the partition's FAIL. The top was
+then run again in full with ``--record`` (21:33 to 21:51) and passed. The report lines are in
+``routed_signoff_reports.txt``.
 
 =========================  ==================  ==================
 figure                     rrf_engine          rrf_top
 =========================  ==================  ==================
-verdict                    FAIL (slack)        OPEN (levels)
+verdict                    PASS                PASS
 setup slack, slow          +0.144 ns           +0.239 ns
 hold slack, fast           +0.051 ns           +0.049 ns
 cell area                  557,200 um²         428,930 um²
 router violations          0                   0
 DRC markers                0                   0
-wall time                  15 min 38 s         17 min 15 s
+wall time                  13 min 39 s         about 18 min
 =========================  ==================  ==================
 
-The partition's only failure is the ``signoff/pending`` row of its old setup miss,
-which nothing fails under any more. The top passes every check of its own, and its
-levels check is open because it reads the partition's FAIL. Both verdicts follow
-from the rows in ``signoff/pending``, not from the layouts. The top's hold at the
-fast corner fell from +0.060 to +0.049 ns, on the ``s_hit_tdata`` inputs into
+The top's figures are those of its final run. Its hold at the fast
+corner fell from +0.060 to +0.049 ns, on the ``s_hit_tdata`` inputs into
 ``u_hit_buffer``. Density was not checked by the DRC runs.
-

@@ -26,3 +26,8 @@ top_partition_trunk_flat,2026-12-24,uncommitted on 0f9d048; partition trunk and 
 engine_pin_edge_margin_signoff,2026-12-24,uncommitted on 0f9d048; rows 1.26 um short of the pin edge; repairs keep logic; sign-off figures,rrf_engine,routed,-0.031,-0.032,0.051,0,0,556845
 top_pin_edge_drc,2026-12-24,uncommitted on ef273ca; partitions with the pin edge margin; sign-off drc only,rrf_top,routed,,,,,0,
 top_partition_trunk_signoff,2026-12-24,uncommitted on ef273ca; partition trunk; sign-off figures,rrf_top,routed,0.258,0.000,0.060,0,0,429561
+engine_timing_eco_stage,2026-12-24,uncommitted on 5f39020; reroute stage with timing edits on extraction as sign-off's; the stage's own figures,rrf_engine,routed,0.102,0.000,0.054,0,0,
+engine_timing_eco_signoff,2026-12-24,uncommitted on 5f39020; reroute stage with timing edits; sign-off figures,rrf_engine,routed,0.144,0.000,0.051,0,0,557200
+top_sram_lead_072_flat,2026-12-24,uncommitted on 5f39020; top SRAM lead aim 0.72 ns; flat timing at maximum RC,rrf_top,routed,0.181,,-0.001,,,
+top_hold_margin_008_flat,2026-12-24,uncommitted on 5f39020; top SRAM lead aim 0.72 ns and hold margin 0.08 ns; flat timing at maximum RC,rrf_top,routed,0.121,,0.034,,,
+top_hold_margin_008_signoff,2026-12-24,uncommitted on 5f39020; top SRAM lead aim 0.72 ns and hold margin 0.08 ns; sign-off figures,rrf_top,routed,0.239,0.000,0.049,0,0,428930

@@ -9,10 +9,9 @@ four times, under the top `rrf_top`, with 26 SRAMs of 256x32 in all.
 
 ![rrf_top routed, merged GDS, signal metals](doc/layout.png)
 
-**Status: not signed off.** Both levels are taken from the frozen RTL to GDS at full
-size, and `signoff run` has run in full at both levels in both modes. The partition
-fails one setup path by 0.031 ns, and the top fails only the check that reads the
-partition's verdict.
+**Status: SIGNOFF PASS at both levels** (`rrf_engine` and `rrf_top`, full runs of
+`signoff run` in both modes on the layouts of commit `5662eca`). The kit-update ECO
+has not started.
 
 **RTL freeze** at commit `79c7f34` (runs/rtl_freeze.rst). The outline that 62%
 utilization gives from the frozen RTL's synthesis: partition 1,486.08 x 840.42 um
@@ -21,27 +20,28 @@ need a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-Sign-off figures are from the full runs of `signoff run` on the layouts built from
-commit `f32df72` (RTL of `79c7f34`, partition sign-off started 18:10 and top 18:48 on
-2026-12-24, runs/routed_signoff.rst). Figures of the own checks (`make check-*`) are from CI's
-clean build of commit `5f39020`, whose flow and RTL are those of `f32df72`. Slow corner for setup and clocks, fast for hold.
+Sign-off figures are from the full `signoff run --record` of each level on the
+layouts built from commit `5662eca` (RTL of `79c7f34`; partition run 21:15, top run
+21:33 on 2026-12-24; runs/routed_timing_eco.rst, runs/signoff.csv). Figures of the
+own checks (`make check-*`) are from CI's clean build of the same commit. Setup and
+clocks at the slow corner, hold at the fast one.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, partition | 160 MHz (6.25 ns) | setup -0.031 ns (one port path, 2 of 9,334 endpoints), hold +0.051 ns | sign-off, `slack` |
-| core clock, top | 160 MHz (6.25 ns) | setup +0.258 ns, hold +0.060 ns | sign-off, `slack` |
-| flat timing, whole block | no negative slack | setup -0.0004 ns (refit solver, 1.12 x wire capacitance), hold +0.027 ns | `make check-flat-timing` |
+| core clock, partition | 160 MHz (6.25 ns) | setup +0.144 ns, hold +0.051 ns | sign-off, `slack` |
+| core clock, top | 160 MHz (6.25 ns) | setup +0.239 ns, hold +0.049 ns | sign-off, `slack` |
+| flat timing, whole block | no negative slack | setup +0.121 ns, hold +0.034 ns | `make check-flat-timing` |
 | workload throughput | at most 400 cycles a 40-hit event | 361 (one fit lane) | bench `test=workload` |
 | die | 3:2, at most 7 mm² | 3,012.00 x 2,018.52 um, 6.08 mm², 1.49:1 | sign-off figures |
 | starting utilization | 62% at both levels | 61.7% (partition), 61.5% (top) at floorplan | runs/rtl_freeze.rst |
-| channels between partitions | at most 40 um | 39.84 um | `make check-floorplan` |
+| channels between partitions | at most 40 um | 39.84 um | `make check-hold-area` (floorplan items) |
 | partition cells | estimate 26,500 | 29,550 (synthesis, one fit lane) | sign-off, `size` |
 | top cells | estimate 22,000 | 17,050 (synthesis) | sign-off, `size` |
-| insertion delay | 5.1 ns from the clock pin, 3.0 ns in a partition | 2.655 ns flat, 1.57 ns in a partition | `make check-flat-timing` |
-| register skew, whole block | 0.7 ns | 0.217 ns flat | `make check-flat-timing` |
-| SRAM clock lead | 0.7 to 0.8 ns | partitions 0.733 to 0.762 ns, top 0.626 to 0.668 ns (open) | `make check-flat-timing` |
-| hold cells | under 2% of cell area | 0.02% over the block (partition 0%, top 0.13%) | `make check-hold-area` |
-| static IR drop | 1% a level | 0.085% (partition), 0.224% (top) | sign-off, `ir` |
+| insertion delay | 5.1 ns from the clock pin, 3.0 ns in a partition | 2.760 ns flat, 1.57 ns in a partition | `make check-flat-timing` |
+| register skew, whole block | 0.7 ns | 0.179 ns flat | `make check-flat-timing` |
+| SRAM clock lead | 0.7 to 0.8 ns | 0.731 to 0.762 ns, all 26 SRAMs | `make check-flat-timing` |
+| hold cells | under 2% of cell area | 0.03% over the block (partition 0%, top 0.18%) | `make check-hold-area` |
+| static IR drop | 1% a level | 0.085% (partition), 0.190% (top) | sign-off, `ir` |
 | DRC, LVS | clean | clean at both levels | sign-off, `drc`, `lvs` |
 | coverage | 90% lines and branches | top 99.6% and 98.9%, partition 99.4% and 98.6% | `make test` |
 | mutants | 85% of all, 70% of control | 93.3%, 85.0% | `make test` |
@@ -51,26 +51,27 @@ clean build of commit `5f39020`, whose flow and RTL are those of `f32df72`. Slow
 Closed: the specification, interface and integration notes (doc/), the design review,
 the reference model and its vectors, two Murphi models (`make model`), the RTL at full
 size (frozen), the bench (twelve runs at both levels, RTL and gate level), coverage
-and mutants, scan insertion and stitching, clock trees, routing, GDS of both levels
-with the partition merged into the top, and the project's own checks (equivalence of
-both routed levels with the RTL, four-state, scan flush, hold area, flat timing),
-each seen to fail on its bad input. CI routes both levels.
+and mutants, scan insertion and stitching, clock trees, routing, a timing ECO on the
+routed partition, GDS of both levels with the partition merged into the top, full
+sign-off of both levels, and the project's own checks (equivalence of both routed
+levels with the RTL, four-state, scan flush, hold area, flat timing and clock
+figures), each seen to fail on its bad input. CI routes both levels and runs the
+routed sign-off subset and the own checks.
 
-Open, each listed in `signoff/pending`:
+Open or not checked:
 
-- the partition's setup path from `config_address[6]` to the configuration read data
-  (-0.031 ns), which the layout tool's own extraction reads with 0.47 ns to spare, so
-  its repair left it; a scripted ECO on the routed partition is the next step;
-- the top's `levels` check, which fails while the partition's run fails;
-- the top's six SRAM clock leads (0.626 to 0.668 ns against their own registers),
-  because the flow aimed them at the block's mean register arrival;
-- flat setup of -0.0004 ns inside the refit solver;
-- the locked cell limits, which are twice the statement of work's estimates.
-
-The five surviving mutants are argued unobservable at the ports in
-doc/verification.rst. The bench's 16-row figure reads about 10% short because its
-measuring window ends on a group of four results (runs/fit_lanes.rst). The kit-update
-ECO has not started.
+- the locked cell limits are twice the statement of work's estimates, listed in
+  `signoff/pending` (the project holds itself to the estimates; the partition is 11%
+  over its own);
+- the kit-update ECO has not started;
+- the layout flow's own final report times with the layout tool's extraction, which
+  reads 0.1 to 0.2 ns better than sign-off's; only the ECO stage extracts as sign-off
+  does;
+- the DRC runs do not check density, and the stricter antenna deck for the
+  partition's abstract edges has not been run;
+- five surviving mutants are argued unobservable at the ports in
+  doc/verification.rst, and the bench's 16-row figure reads about 10% short because
+  its measuring window ends on a group of four results (runs/fit_lanes.rst).
 
 ## Building and testing
 
