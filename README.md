@@ -7,7 +7,7 @@ returns one identified result an event, in event order. It is implemented in IHP
 SG13G2 at 160 MHz as two levels: the partition `rrf_engine`, hardened once and placed
 four times, under the top `rrf_top`, with 26 SRAMs of 256x32 in all.
 
-![rrf_top routed, merged GDS, signal metals](doc/layout.png)
+![rrf_top routed, merged GDS of commit 5662eca, signal metals](doc/layout.png)
 
 **Status: SIGNOFF PASS at both levels** (`rrf_engine` and `rrf_top`, full runs of
 `signoff run` in both modes on the layouts of commit `5662eca`). The kit-update ECO
