@@ -48,6 +48,17 @@ The partition takes its reset already synchronized to clk from the top. Clock ga
 synchronizers (``rrf_synchronizer``, two flops) are used only through their
 wrappers.
 
+The core-in-reset flag that the APB bridge reads is the one crossing that meets a
+single flop. ``rst_n`` clears the flag's two-flop synchronizer asynchronously, and the
+flop ``u_config_cdc.core_in_reset`` on pclk samples that edge, so this flop alone can
+go metastable, once for each assertion of ``rst_n``. Its paths end in the bridge's
+control and read-data registers, and at the slow corner the longest of them leaves
+20.3 ns of setup slack in the 25 ns pclk period (top layout of commit 5662eca,
+extracted as sign-off extracts it). A flop of the kit resolves in well under a nanosecond,
+so twenty nanoseconds of settling make a failure vanishingly rare, and a second
+flop would only delay the flag by a pclk period. Release of the flag passes the
+synchronizer's two flops and this one, which the reset lengths below allow for.
+
 Top data flow
 -------------
 
@@ -360,3 +371,23 @@ place, legalizes with all other cells locked, repairs timing and reroutes only t
 touched nets. The engine is changed once and its new views serve all four
 placements. The frozen design keeps its placement whitespace spread evenly and
 closes with setup margin that the 12% wire load can use.
+
+The update removes these masters:
+
+==========================================  ==========================================
+banned master                               ECO replacement
+==========================================  ==========================================
+``sg13g2_inv_1``                            ``sg13g2_inv_2``
+``sg13g2_buf_1``                            ``sg13g2_buf_2``
+``sg13g2_nand2_1``                          ``sg13g2_nand2_2``
+``sg13g2_nor2_1``                           ``sg13g2_nor2_2``
+``sg13g2_nand2b_1``                         ``sg13g2_nand2b_2``
+``sg13g2_nor2b_1``                          ``sg13g2_nor2b_2``
+``sg13g2_dlygate4sd1_1``, ``sd2_1``,        ``sg13g2_buf_2``
+``sd3_1``
+==========================================  ==========================================
+
+The update names x1 NAND2 and NOR2 cells without saying whether the versions with
+one inverted input count. The stricter reading is taken, so ``sg13g2_nand2b_1`` and
+``sg13g2_nor2b_1`` are banned as well. The kit has no larger delay cell, so a delay
+cell becomes the buffer of the same function.
