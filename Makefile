@@ -6,6 +6,7 @@ PYTHON ?= python3
 include tools/flow.mk
 include tools/checks.mk
 include model/model.mk
+include eco/kit.mk
 
 .PHONY: help test vectors ci-flow early clean picture signoff signoff-layout-engine signoff-layout-top \
 	signoff-engine signoff-top
