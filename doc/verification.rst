@@ -44,7 +44,8 @@ Runs
      - what it checks
    * - ``test=workload``
      - workload
-     - Results with no bubbles, and ``FIGURE cycles_per_event`` over results 8 to 99.
+     - Results with no bubbles, and ``FIGURE cycles_per_event`` from result 8 to
+       result 96.
        Its activity is the power workload.
    * - ``test=directed``
      - directed
@@ -57,7 +58,8 @@ Runs
      - Results of events over 128 hits on every engine, under bubbles.
    * - ``test=rows16``
      - rows16
-     - Results at 16 pattern rows, and ``FIGURE rows16_cycles_per_event``.
+     - Results at 16 pattern rows, and ``FIGURE rows16_cycles_per_event`` from
+       result 8 to result 36.
    * - ``test=stress +seed=1``, ``+seed=2``
      - workload
      - Results under 30% source and 40% sink bubbles. Every length class is drawn
@@ -269,7 +271,8 @@ watchdog ended the run).
 
 The vote generator now holds ``votes_done`` until the peak finder is idle
 (``scan_idle``). With that change all sixteen bench items pass, ``test=short_events``
-included, and the workload figure is unchanged at 361 cycles an event.
+included, and the workload figure is unchanged at 361 cycles an event over the window
+then in use (369 over whole groups of results).
 
 Power-on reset at gate level
 ----------------------------
@@ -346,7 +349,10 @@ Known weaknesses
 - Outputs while not valid are not checked: ``m_result_tdata`` and ``m_result_tlast``
   without ``m_result_tvalid``, ``prdata`` and ``pslverr`` outside a completing access,
   and ``scan_out``.
-- The throughput figure is the mean over results 8 to 99, rounded to whole cycles.
+- Each throughput figure is the mean spacing from result 8 to the last result at the
+  same place in a group of four (one result from each engine), rounded to whole
+  cycles. It shows neither the spread within a group nor that from one group to the
+  next.
 - Of the unmapped addresses only 15 are sampled (the edges of each unused range and a
   few inside), not all of them.
 - The ``test=both_resets`` sweep interrupts a write only, never a read.

@@ -31,3 +31,7 @@ engine_timing_eco_signoff,2026-12-24,uncommitted on 5f39020; reroute stage with 
 top_sram_lead_072_flat,2026-12-24,uncommitted on 5f39020; top SRAM lead aim 0.72 ns; flat timing at maximum RC,rrf_top,routed,0.181,,-0.001,,,
 top_hold_margin_008_flat,2026-12-24,uncommitted on 5f39020; top SRAM lead aim 0.72 ns and hold margin 0.08 ns; flat timing at maximum RC,rrf_top,routed,0.121,,0.034,,,
 top_hold_margin_008_signoff,2026-12-24,uncommitted on 5f39020; top SRAM lead aim 0.72 ns and hold margin 0.08 ns; sign-off figures,rrf_top,routed,0.239,0.000,0.049,0,0,428930
+kit_update_extraction_installed,2026-12-24,uncommitted on 47b4814; frozen partition database; sign-off parasitics on the installed kit; result_ready 0.0397 pF at slow,rrf_engine,routed,,,,,,
+kit_update_extraction_updated,2026-12-24,uncommitted on 47b4814; frozen partition database; sign-off parasitics on the updated kit; result_ready 0.0445 pF at slow and every net x1.12 at each corner,rrf_engine,routed,,,,,,
+kit_update_banned_master,2026-12-24,uncommitted on 47b4814; ECO configuration on the frozen partition database; size and structure and routing fail on its 6 banned masters,rrf_engine,routed,,,,,,
+bench_rate_window,2026-12-24,uncommitted on 47b4814; bench rate window over whole groups of results; workload 369 and rows16 446 cycles an event (361 and 407 before),rrf_top,rtl bench,,,,,,
