@@ -6,44 +6,6 @@ source flow/open.tcl
 set reports $build/reports
 file mkdir $reports
 
-# the partition's abstract has no antenna figures, so a diode stands beside each of
-# its inputs and beside each gate that one of its outputs drives
-if {$level eq "rrf_top"} {
-    set db [ord::get_db]
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set diode [$db findMaster $antenna_diode]
-    set count 0
-    proc protect {net x y} {
-        global block diode count
-        set inst [odb::dbInst_create $block $diode partition_antenna_$count]
-        incr count
-        [$inst findITerm A] connect $net
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-    }
-    foreach partition [$block getInsts] {
-        if {[[$partition getMaster] getName] ne $engine_master} continue
-        foreach iterm [$partition getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            if {[$iterm isInputSignal]} {
-                set box [$iterm getBBox]
-                protect $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-            } elseif {[$iterm isOutputSignal]} {
-                foreach load [$net getITerms] {
-                    if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
-                    lassign [[$load getInst] getLocation] x y
-                    protect $net $x $y
-                }
-            }
-        }
-    }
-    puts "antenna diodes at the partitions: $count"
-    global_connect
-    detailed_placement
-}
-
 source flow/layer_adjustments.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 global_route -congestion_report_file $reports/congestion.rpt
@@ -61,6 +23,7 @@ unset_dont_use $hold_barred
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 
+# nets across a partition's edge are judged by the gate and diffusion areas on its pins
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_antennas -report_file $reports/antennas_global.rpt
 check_placement

@@ -53,4 +53,10 @@ if {$corner eq "slow"} {
     set file [open $build/views/$level.lef w]
     puts -nonewline $file [join $clipped "\n"]
     close $file
+
+    # the top's antenna check and repair know a partition's gates only by the gate and
+    # diffusion areas on its pins, so a figure that the writer leaves out is added from
+    # the layout, and one that disagrees with the layout stops the step
+    set lef $build/views/$level.lef
+    source flow/abstract_antennas.tcl
 }

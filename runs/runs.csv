@@ -35,3 +35,4 @@ kit_update_extraction_installed,2026-12-24,uncommitted on 47b4814; frozen partit
 kit_update_extraction_updated,2026-12-24,uncommitted on 47b4814; frozen partition database; sign-off parasitics on the updated kit; result_ready 0.0445 pF at slow and every net x1.12 at each corner,rrf_engine,routed,,,,,,
 kit_update_banned_master,2026-12-24,uncommitted on 47b4814; ECO configuration on the frozen partition database; size and structure and routing fail on its 6 banned masters,rrf_engine,routed,,,,,,
 bench_rate_window,2026-12-24,uncommitted on 47b4814; bench rate window over whole groups of results; workload 369 and rows16 446 cycles an event (361 and 407 before),rrf_top,rtl bench,,,,,,
+partition_antennas_top,2026-12-24,uncommitted on 144d9ed; partition abstract antenna figures held to the layout and no diodes placed by hand at the partitions; the flow's own figures,rrf_top,routed,0.419,0.000,0.089,0,0,
