@@ -7,6 +7,7 @@ include tools/flow.mk
 include tools/checks.mk
 include model/model.mk
 include eco/kit.mk
+include tools/eco.mk
 include tools/handoff.mk
 
 .PHONY: help test vectors ci-flow early clean picture signoff signoff-layout-engine signoff-layout-top \

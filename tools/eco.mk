@@ -1,0 +1,126 @@
+KIT_DIR ?= build/kit
+KIT_FILES := $(KIT_DIR)/banned.txt $(KIT_DIR)/IHP_rcx_patterns.rules $(KIT_DIR)/lef/sg13g2_tech.lef \
+	$(KIT_DIR)/lef/sg13g2_stdcell.lef $(KIT_DIR)/gds/sg13g2_stdcell.gds \
+	$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(KIT_DIR)/lib/sg13g2_stdcell_$(corner).lib)
+ENGINE_ECO_DIR := $(FLOW_BUILD)/rrf_engine_eco
+TOP_ECO_DIR := $(FLOW_BUILD)/rrf_top_eco
+ENGINE_ECO_VIEWS := $(ENGINE_ECO_DIR)/views
+ENGINE_ECO_LEF := $(ENGINE_ECO_VIEWS)/rrf_engine.lef
+ENGINE_ECO_LIBS := $(foreach corner,slow typ fast,$(ENGINE_ECO_VIEWS)/rrf_engine_$(corner).lib)
+ENGINE_ECO_CLOCK := $(ENGINE_ECO_VIEWS)/rrf_engine_clock.txt
+ENGINE_ECO_DEF := $(ENGINE_ECO_DIR)/final.def
+TOP_ECO_DEF := $(TOP_ECO_DIR)/final.def
+ENGINE_ECO_GDS := $(ENGINE_ECO_DIR)/final.gds
+TOP_ECO_GDS := $(TOP_ECO_DIR)/final.gds
+ECO_CHANGES := $(FLOW_BUILD)/eco_changes
+WHATIF_DIR := $(FLOW_BUILD)/eco_whatif
+ECO_COMMON := flow/settings.tcl flow/eco_kit.tcl flow/eco_extract.tcl $(KIT_FILES)
+
+.PHONY: eco eco-whatif eco-engine eco-views eco-top eco-check eco-changes eco-changes-case
+
+# what the kit update costs the frozen layouts: each level and mode timed on the raised
+# capacitance, before and after every banned instance takes its replacement in place
+WHATIF_RUNS := rrf_engine.func rrf_engine.shift rrf_top.func rrf_top.shift
+eco-whatif: $(ENGINE_ROUTED_DEF) $(TOP_ROUTED_DEF) $(ENGINE_LEF) $(ENGINE_LIBS) flow/eco_whatif.tcl $(ECO_COMMON)
+	@rm -rf $(WHATIF_DIR)
+	@mkdir -p $(WHATIF_DIR)
+	@for run in $(WHATIF_RUNS); do echo $$run; done | xargs -P 4 -n 1 sh -c ' \
+		level=$${0%.*}; mode=$${0#*.}; \
+		FLOW_LEVEL=$$level FLOW_BUILD=$(FLOW_BUILD)/$$level FLOW_ENGINE_VIEWS=$(ENGINE_VIEWS) ECO_KIT=$(KIT_DIR) FLOW_OPENROAD=$(OPENROAD) \
+		ECO_MODE=$$mode ECO_OUT=$(WHATIF_DIR)/$$0 \
+		$(LAYPNR) -threads 1 -exit flow/eco_whatif.tcl > $(WHATIF_DIR)/$$0.log 2>&1 \
+		|| { tail -n 20 $(WHATIF_DIR)/$$0.log; exit 255; }'
+	@for run in $(WHATIF_RUNS); do echo "$$run"; cat $(WHATIF_DIR)/$$run/banned.txt $(WHATIF_DIR)/$$run/results.txt; done \
+		| tee $(WHATIF_DIR)/summary.txt
+
+# the eco of one level on its frozen routed layout: $(1) level, $(2) frozen folder,
+# $(3) eco folder, $(4) eco partition views that the level reads, $(5) frozen ones
+define eco_level
+$(3)/eco.hash: $(2)/final.odb $(2)/synth.v flow/eco.tcl $(ECO_COMMON) constraints/$(1)_func.sdc \
+		constraints/$(1)_ports.sdc $(4) FORCE
+	$$(content_stamp)
+$(3)/final.odb: $(3)/eco.hash
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_ENGINE_VIEWS=$(ENGINE_ECO_VIEWS) ECO_KIT=$(KIT_DIR) FLOW_OPENROAD=$(OPENROAD) ECO_OUT=$(3) \
+	$(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/eco.tcl $(call logged,$(3)/eco.log)
+$(3)/final.def $(3)/final.v $(3)/final_own.gds $(3)/synth.v: $(3)/final.odb
+	@test -f $$@
+
+# the frozen layout as sign-off reads it for the comparison
+$(3)/frozen.odb: $(2)/final.def flow/eco_frozen.tcl flow/settings.tcl $(5)
+	@mkdir -p $(3)
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_ENGINE_VIEWS=$(ENGINE_VIEWS) ECO_OUT=$(3) \
+	$(OPENROAD) -no_init -exit flow/eco_frozen.tcl $(call logged,$(3)/frozen.log)
+endef
+
+$(eval $(call eco_level,rrf_engine,$(ENGINE_DIR),$(ENGINE_ECO_DIR)))
+$(eval $(call eco_level,rrf_top,$(TOP_DIR),$(TOP_ECO_DIR),$(ENGINE_ECO_LEF) $(ENGINE_ECO_LIBS),$(ENGINE_LEF)))
+
+$(ENGINE_ECO_GDS): $(ENGINE_ECO_DIR)/final_own.gds
+	cp $< $@
+$(TOP_ECO_GDS): $(TOP_ECO_DIR)/final_own.gds $(ENGINE_ECO_GDS) flow/merge_gds.py
+	python3 flow/merge_gds.py $(TOP_ECO_DIR)/final_own.gds $(ENGINE_ECO_GDS) $@ $(call logged,$(TOP_ECO_DIR)/merge.log)
+
+# the eco partition's views, one corner a session, on the updated kit
+$(ENGINE_ECO_VIEWS)/rrf_engine_views.sdc: $(ENGINE_SDC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell constraints/rrf_engine_func.sdc > $@
+$(ENGINE_ECO_VIEWS)/views.hash: $(ENGINE_ECO_DIR)/final.odb $(ENGINE_ECO_VIEWS)/rrf_engine_views.sdc flow/eco_views.tcl \
+		$(ECO_COMMON) FORCE
+	$(content_stamp)
+$(ENGINE_ECO_VIEWS)/rrf_engine_%.lib: $(ENGINE_ECO_VIEWS)/views.hash
+	FLOW_LEVEL=rrf_engine FLOW_BUILD=$(ENGINE_DIR) FLOW_ENGINE_VIEWS=$(ENGINE_ECO_VIEWS) FLOW_CORNER=$* \
+	ECO_KIT=$(KIT_DIR) FLOW_OPENROAD=$(OPENROAD) ECO_OUT=$(ENGINE_ECO_DIR) \
+	$(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/eco_views.tcl $(call logged,$(ENGINE_ECO_VIEWS)/$*.log)
+$(ENGINE_ECO_LEF) $(ENGINE_ECO_CLOCK): $(ENGINE_ECO_VIEWS)/rrf_engine_slow.lib
+	@test -f $@
+
+eco-engine: $(ENGINE_ECO_DEF) $(ENGINE_ECO_GDS) $(ENGINE_ECO_DIR)/synth.v $(ENGINE_ECO_DIR)/frozen.odb
+eco-views: $(ENGINE_ECO_LEF) $(ENGINE_ECO_LIBS) $(ENGINE_ECO_CLOCK)
+eco-top: $(TOP_ECO_DEF) $(TOP_ECO_GDS) $(TOP_ECO_DIR)/synth.v $(TOP_ECO_DIR)/frozen.odb
+eco: eco-engine eco-views eco-top eco-check
+
+# changed instances of each level against its frozen layout; fails under 90% of the
+# other standard cells kept, or on any banned instance left
+ECO_LEVELS := rrf_engine:$(ENGINE_ROUTED_DEF):$(ENGINE_ECO_DEF) rrf_top:$(TOP_ROUTED_DEF):$(TOP_ECO_DEF)
+eco-changes: $(ENGINE_ROUTED_DEF) $(TOP_ROUTED_DEF) $(ENGINE_ECO_DEF) $(TOP_ECO_DEF) $(KIT_DIR)/banned.txt checks/eco_changes.py
+	@mkdir -p $(ECO_CHANGES)
+	@status=0; \
+	for entry in $(ECO_LEVELS); do \
+		IFS=: read level frozen eco <<< "$$entry"; \
+		python3 checks/eco_changes.py $$frozen $$eco --banned $(KIT_DIR)/banned.txt --level $$level \
+			--csv $(ECO_CHANGES)/$$level.csv --summary $(ECO_CHANGES)/$$level.txt || status=1; \
+	done; \
+	exit $$status
+
+# a pair of small layouts in which a banned inverter is left and a fifth of the other
+# cells have moved, where the measure must fail
+eco-changes-case: $(KIT_DIR)/banned.txt checks/eco_changes.py
+	@mkdir -p $(ECO_CHANGES)/case
+	@if python3 checks/eco_changes.py tests/cases/eco_changes_frozen.def tests/cases/eco_changes_eco.def \
+			--banned $(KIT_DIR)/banned.txt --level case --csv $(ECO_CHANGES)/case/case.csv \
+			--summary $(ECO_CHANGES)/case/case.txt > $(ECO_CHANGES)/case/case.log 2>&1; then \
+		echo "FAIL case eco_changes: the measure passed"; exit 1; \
+	fi; \
+	for reason in 'other standard cells kept, under 90%' 'banned instances left'; do \
+		grep -q "$$reason" $(ECO_CHANGES)/case/case.log \
+			|| { echo "FAIL case eco_changes: no '$$reason' in $(ECO_CHANGES)/case/case.log"; exit 1; }; \
+	done; \
+	grep '^FAIL' $(ECO_CHANGES)/case/case.log | sed 's/^/PASS case eco_changes: /'
+
+# each eco level routed without a violation, its stage timing at least 0 at every
+# corner, and the changed-instance measure
+eco-check: eco-changes
+	@status=0; \
+	for folder in $(ENGINE_ECO_DIR) $(TOP_ECO_DIR); do \
+		report=$$folder/reports/eco_final_drc.rpt; \
+		if [ ! -f $$report ]; then echo "FAIL $$report is missing"; status=1; \
+		elif [ -s $$report ]; then echo "FAIL $$report: $$(grep -c 'violation type' $$report) violations"; status=1; \
+		else echo "PASS $$report is empty"; fi; \
+		summary=$$folder/reports/eco.rpt; \
+		lines=$$(grep '^final ' $$summary 2>/dev/null); \
+		if [ -z "$$lines" ]; then echo "FAIL $$summary has no final timing"; status=1; continue; fi; \
+		awk -v folder=$$folder '{ bad = ($$4 < 0 || $$6 < 0 || $$8 > 0 || $$10 > 0); if (bad) failed = 1; \
+			print (bad ? "FAIL" : "PASS"), folder, $$2 ": setup", $$4, "ns, hold", $$6, "ns,", $$8, "slew and", $$10, \
+			"capacitance violations" } END { exit failed }' <<< "$$lines" || status=1; \
+	done; \
+	exit $$status
