@@ -1,0 +1,59 @@
+source flow/settings.tcl
+source flow/eco_kit.tcl
+
+# one corner a session, so that no view takes another corner's delays
+set corner $::env(FLOW_CORNER)
+set out $::env(ECO_OUT)
+set views $out/views
+open_level $kit/lef $kit/lib $out/final.odb [list $corner]
+
+# the port drivers name the slow library, so the view's constraints leave them out
+set constraints $views/${level}_views.sdc
+load_parasitics $out/parasitics_$corner [list $corner] $kit/lef/sg13g2_stdcell.lef $kit/lib
+
+# the abstract's blockages reach 0.63 um past the outline and would shut the top's
+# wires out of the Metal4 pins there, so every rectangle is clipped to the die
+proc clip_to_die {lef} {
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set x_max [expr {double([$die xMax]) / $dbu}]
+    set y_max [expr {double([$die yMax]) / $dbu}]
+    set handle [open $lef]
+    set text [read $handle]
+    close $handle
+    set clipped {}
+    set blockage 0
+    foreach line [split $text \n] {
+        switch -regexp -- [string trim $line] {
+            {^OBS$} {
+                set blockage 1
+            }
+            {^END$} {
+                set blockage 0
+            }
+            {^RECT } {
+                if {$blockage && [regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)( ;.*)$} $line -> lead x0 y0 x1 y1 tail]} {
+                    set line [format "%s%.3f %.3f %.3f %.3f%s" $lead [expr {max($x0, 0.0)}] [expr {max($y0, 0.0)}] \
+                        [expr {min($x1, $x_max)}] [expr {min($y1, $y_max)}] $tail]
+                }
+            }
+        }
+        lappend clipped $line
+    }
+    set handle [open $lef w]
+    puts -nonewline $handle [join $clipped \n]
+    close $handle
+}
+
+write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
+if {$corner eq "slow"} {
+    # the registers' mean latency from the clock pin, driven by the cell that the top
+    # places beside it
+    set_driving_cell -lib_cell $partition_clock_leaf -pin X [get_ports clk]
+    set handle [open $views/${level}_clock.txt w]
+    puts $handle "register_mean_ns slow [format %.4f [mean_clock_arrival clk]]"
+    close $handle
+
+    write_abstract_lef -bloat_occupied_layers $views/$level.lef
+    clip_to_die $views/$level.lef
+}
