@@ -36,3 +36,9 @@ kit_update_extraction_updated,2026-12-24,uncommitted on 47b4814; frozen partitio
 kit_update_banned_master,2026-12-24,uncommitted on 47b4814; ECO configuration on the frozen partition database; size and structure and routing fail on its 6 banned masters,rrf_engine,routed,,,,,,
 bench_rate_window,2026-12-24,uncommitted on 47b4814; bench rate window over whole groups of results; workload 369 and rows16 446 cycles an event (361 and 407 before),rrf_top,rtl bench,,,,,,
 partition_antennas_top,2026-12-24,uncommitted on 144d9ed; partition abstract antenna figures held to the layout and no diodes placed by hand at the partitions; the flow's own figures,rrf_top,routed,0.419,0.000,0.089,0,0,
+kit_update_whatif_raised,2026-12-24,uncommitted on 47b4814; frozen layouts of 5662eca; updated kit's Metal1-5 capacitance; 0.625 ns transition limit; 1446 slew misses,rrf_engine,routed,-0.140,,0.062,,,
+kit_update_whatif_swapped,2026-12-24,uncommitted on 47b4814; as kit_update_whatif_raised with 13327 banned instances swapped in place on the routed wires; 1132 slew misses,rrf_engine,routed,-0.004,,0.061,,,
+kit_update_whatif_raised,2026-12-24,uncommitted on 47b4814; frozen layouts of 5662eca; updated kit's Metal1-5 capacitance; 0.625 ns transition limit; 2070 slew misses,rrf_top,routed,0.180,,0.047,,,
+kit_update_whatif_swapped,2026-12-24,uncommitted on 47b4814; as kit_update_whatif_raised with 9724 banned instances swapped in place on the routed wires; 686 slew misses,rrf_top,routed,0.173,,0.037,,,
+kit_update_eco,2026-12-24,uncommitted on 47b4814; ECO stage on the frozen layouts of 5662eca; 99.1% of other cells kept; sign-off subset passed,rrf_engine_eco,routed,0.115,0.000,0.094,,0,
+kit_update_eco,2026-12-24,uncommitted on 47b4814; ECO stage on the frozen layouts of 5662eca with the ECO partition's views; 99.2% of other cells kept,rrf_top_eco,routed,0.247,0.000,0.112,,0,
