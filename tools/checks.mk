@@ -110,12 +110,13 @@ check-hold-area: $(CHECK_ENGINE_DEF) $(CHECK_TOP_DEF) $(ENGINE_LEF)
 	exit $$status
 
 # parasitics by OpenROAD, whose estimate also covers the nets that the layout tool's repair added
-$(LEVEL_PARASITICS)/rrf_engine/slow.spef: $(CHECK_ENGINE_DEF) checks/parasitics.tcl
+PARASITICS_SCRIPTS := checks/parasitics.tcl flow/extract.tcl flow/rc.tcl flow/rc_layers.tcl flow/settings.tcl
+$(LEVEL_PARASITICS)/rrf_engine/slow.spef: $(CHECK_ENGINE_DEF) $(PARASITICS_SCRIPTS)
 	@mkdir -p $(@D)
 	FLOW_LEVEL=rrf_engine FLOW_BUILD=$(ENGINE_DIR) CHECK_DEF=$(CHECK_ENGINE_DEF) CHECK_PARASITICS=$(@D) \
 	CHECK_PARASITICS_FROM=$(PARASITICS_FROM) $(CHECK_ENV) \
 	timeout 1800 $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit checks/parasitics.tcl $(call logged,$(@D)/parasitics.log)
-$(LEVEL_PARASITICS)/rrf_top/slow.spef: $(CHECK_TOP_DEF) $(ENGINE_LEF) checks/parasitics.tcl
+$(LEVEL_PARASITICS)/rrf_top/slow.spef: $(CHECK_TOP_DEF) $(ENGINE_LEF) $(PARASITICS_SCRIPTS)
 	@mkdir -p $(@D)
 	FLOW_LEVEL=rrf_top FLOW_BUILD=$(TOP_DIR) CHECK_DEF=$(CHECK_TOP_DEF) CHECK_PARASITICS=$(@D) \
 	CHECK_PARASITICS_FROM=$(PARASITICS_FROM) $(CHECK_ENV) \
@@ -158,7 +159,7 @@ define expect_failure
 endef
 
 .PHONY: check-cases
-check-cases: $(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_ENGINE_PARASITICS)/slow.spef $(CHECK_TOP_PARASITICS)/slow.spef
+check-cases: $(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_ENGINE_PARASITICS)/slow.spef $(CHECK_TOP_PARASITICS)/slow.spef $(ENGINE_LEF)
 	@rm -rf $(CASES)
 	@mkdir -p $(CASES)/parasitics
 	@for name in equivalence_inverted_ready xprop_unreset_state scan_enable_cut; do \
@@ -177,5 +178,12 @@ check-cases: $(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_ENGINE_PARASIT
 	$(call expect_failure,hold_area_padded,FLOW_LEVEL=rrf_engine FLOW_BUILD=$(ENGINE_DIR) CHECK_DEF=tests/cases/hold_area_padded.def CHECK_RESULTS=$(CASES)/hold_area $(CHECK_ENV) $(OPENROAD) -no_init -exit checks/hold_area.tcl,FAIL hold_area/rrf_engine) \
 	$(call expect_failure,floorplan_turned_sram,FLOW_LEVEL=rrf_engine FLOW_BUILD=$(ENGINE_DIR) FLOW_CHECK_DEF=tests/cases/floorplan_turned_sram.def $(CHECK_ENV) $(OPENROAD) -no_init -exit checks/floorplan_check.tcl,FAIL orientation/) \
 	$(call expect_failure,flat_timing_other_netlist,$(MAKE) $(CHECK_HELD) check-flat-timing CHECK_ENGINE_PARASITICS=$(CASES)/parasitics CHECK_TOP_PARASITICS=$(CHECK_TOP_PARASITICS) CHECK_BUILD=$(CASES)/flat_timing,loaded nets without parasitics) \
+	sed -f tests/cases/abstract_antennas_wrong_gate.sed $(ENGINE_LEF) > $(CASES)/abstract_antennas_wrong_gate.lef; \
+	cmp -s $(ENGINE_LEF) $(CASES)/abstract_antennas_wrong_gate.lef && { echo "FAIL case abstract_antennas_wrong_gate: the edit matched nothing"; exit 1; }; \
+	$(call expect_failure,abstract_antennas_wrong_gate,FLOW_LEVEL=rrf_engine FLOW_BUILD=$(ENGINE_DIR) CHECK_LEF=$(CASES)/abstract_antennas_wrong_gate.lef $(CHECK_ENV) $(LAYPNR) -threads 1 -exit checks/abstract_antennas.tcl,differ from the layout) \
 	$(call expect_failure,flat_timing_slow_sram_clock,$(MAKE) $(CHECK_HELD) check-flat-timing CHECK_ENGINE_PARASITICS=$(CASES)/slow_sram_clock CHECK_TOP_PARASITICS=$(CHECK_TOP_PARASITICS) CHECK_BUILD=$(CASES)/flat_timing_lead FLAT_TIMING_PENDING=/dev/null,FAIL sram_lead/u_engine0/u_hit_store.u_memory.u_macro/slow/func) \
 	exit $$status
+
+# both levels' parasitics, ahead of the checks that read them
+.PHONY: check-parasitics
+check-parasitics: $(CHECK_ENGINE_PARASITICS)/slow.spef $(CHECK_TOP_PARASITICS)/slow.spef

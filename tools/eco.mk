@@ -14,7 +14,7 @@ ENGINE_ECO_GDS := $(ENGINE_ECO_DIR)/final.gds
 TOP_ECO_GDS := $(TOP_ECO_DIR)/final.gds
 ECO_CHANGES := $(FLOW_BUILD)/eco_changes
 WHATIF_DIR := $(FLOW_BUILD)/eco_whatif
-ECO_COMMON := flow/settings.tcl flow/eco_kit.tcl flow/eco_extract.tcl $(KIT_FILES)
+ECO_COMMON := flow/settings.tcl flow/eco_kit.tcl flow/eco_extract.tcl flow/rc.tcl flow/rc_layers.tcl flow/abstract_antennas.tcl $(KIT_FILES)
 
 .PHONY: eco eco-whatif eco-engine eco-views eco-top eco-check eco-changes eco-changes-case
 
@@ -124,3 +124,24 @@ eco-check: eco-changes
 			"capacitance violations" } END { exit failed }' <<< "$$lines" || status=1; \
 	done; \
 	exit $$status
+
+# the own checks on the ECO layouts: the same targets, pointed at the ECO netlists,
+# layouts and partition views, with the frozen synthesis' stages and scan record,
+# since the ECO changes neither; -o keeps make from rebuilding the ECO's files by the
+# frozen flow's rules
+ECO_CHECK_FILES := $(ENGINE_ECO_DIR)/final.v $(TOP_ECO_DIR)/final.v $(ENGINE_ECO_DEF) $(TOP_ECO_DEF) \
+	$(ENGINE_ECO_LEF) $(ENGINE_ECO_LIBS) $(ENGINE_NETLIST) $(TOP_NETLIST) $(ENGINE_ROUTED_DEF) $(TOP_ROUTED_DEF) \
+	$(ENGINE_LEF) $(ENGINE_LIBS)
+ECO_CHECK_VARS = CHECK_STAGE=routed CHECK_BUILD=$(CHECK_BUILD)/eco \
+	CHECK_ENGINE_NETLIST=$(ENGINE_ECO_DIR)/final.v CHECK_TOP_NETLIST=$(TOP_ECO_DIR)/final.v \
+	CHECK_ENGINE_DEF=$(ENGINE_ECO_DEF) CHECK_TOP_DEF=$(TOP_ECO_DEF) \
+	CHECK_ENGINE_STAGES=$(ENGINE_DIR)/stages CHECK_TOP_STAGES=$(TOP_DIR)/stages \
+	CHECK_ENGINE_CHAINS=$(ENGINE_DIR)/scan_chains.txt CHECK_TOP_CHAINS=$(TOP_DIR)/scan_chains.txt \
+	ENGINE_LEF=$(ENGINE_ECO_LEF) ENGINE_LIBS="$(ENGINE_ECO_LIBS)" \
+	CHECK_ENV="FLOW_ENGINE_VIEWS=$(ENGINE_ECO_VIEWS) EXTRACT_KIT=$(KIT_DIR)"
+ECO_CHECKS := check-parasitics check-equivalence check-xprop check-scan check-hold-area check-flat-timing
+
+.PHONY: $(addsuffix -eco,$(ECO_CHECKS))
+
+$(addsuffix -eco,$(ECO_CHECKS)): %-eco: $(ECO_CHECK_FILES)
+	$(MAKE) --no-print-directory $(foreach file,$(ECO_CHECK_FILES),-o $(file)) $* $(ECO_CHECK_VARS)

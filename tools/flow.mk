@@ -33,12 +33,13 @@ design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print
 ENGINE_RTL ?= $(call design_files,designs/rrf_engine.json)
 TOP_RTL ?= $(call design_files,design.json)
 
-FLOW_COMMON := flow/settings.tcl flow/open.tcl
+FLOW_COMMON := flow/settings.tcl flow/open.tcl flow/rc.tcl flow/rc_layers.tcl tools/estimates.tcl
+PARASITICS_FLOW := flow/parasitics.tcl flow/extract.tcl flow/slews.tcl
 ENGINE_SDC := constraints/rrf_engine_func.sdc constraints/rrf_engine_ports.sdc
 TOP_SDC := constraints/rrf_top_func.sdc constraints/rrf_top_ports.sdc
 
 .PHONY: synth-engine place-engine route-engine gds-engine views-engine synth-top place-top route-top gds-top \
-	ci-route route-drc check-floorplan check-tools FORCE
+	ci-route route-drc rc-fit check-floorplan check-tools FORCE
 FORCE:
 
 # a run's log stays in the build folder and its tail is shown when the run fails
@@ -77,8 +78,8 @@ define layout_stage
 $(2)/$(3).hash: $(4) $(FLOW_COMMON) $(5) FORCE
 	$$(content_stamp)
 $(2)/$(3).odb: $(2)/$(3).hash
-	FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_ENGINE_VIEWS=$(ENGINE_VIEWS) \
-	$(LAYPNR) -threads $(LAYOUT_THREADS) -exit $(4) $(call logged,$(2)/$(3).log)
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_ENGINE_VIEWS=$(ENGINE_VIEWS) FLOW_OPENROAD=$(OPENROAD) \
+	FLOW_ESTIMATES=tools/estimates.tcl $(LAYPNR) -threads $(LAYOUT_THREADS) -exit $(4) $(call logged,$(2)/$(3).log)
 endef
 
 define layout_level
@@ -98,8 +99,8 @@ $(2)/placed.png: $(2)/placed.def flow/picture.tcl
 $(call layout_stage,$(1),$(2),9_clock_tree,flow/clock_tree.tcl,$(2)/8_placed.odb flow/clock_figures.tcl $(3) $(4))
 $(call layout_stage,$(1),$(2),10_global_route,flow/global_route.tcl,$(2)/9_clock_tree.odb $(3) $(4))
 $(call layout_stage,$(1),$(2),11_route,flow/detail_route.tcl,$(2)/10_global_route.odb $(3) $(4))
-$(call layout_stage,$(1),$(2),12_route_eco,flow/route_eco.tcl,$(2)/11_route.odb $(3) $(4))
-$(call layout_stage,$(1),$(2),final,flow/finish.tcl,$(2)/12_route_eco.odb flow/clock_figures.tcl $(3) $(4))
+$(call layout_stage,$(1),$(2),12_route_eco,flow/route_eco.tcl,$(2)/11_route.odb $(PARASITICS_FLOW) $(3) $(4))
+$(call layout_stage,$(1),$(2),final,flow/finish.tcl,$(2)/12_route_eco.odb flow/clock_figures.tcl $(PARASITICS_FLOW) $(3) $(4))
 $(2)/final.def $(2)/final.v: $(2)/final.odb
 	@test -f $$@
 $(2)/gds.hash: $(2)/final.odb flow/gds.tcl flow/settings.tcl $(4) FORCE
@@ -141,15 +142,22 @@ gds-top: $(TOP_GDS)
 $(ENGINE_VIEWS)/rrf_engine_views.sdc: $(ENGINE_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell constraints/rrf_engine_func.sdc > $@
-$(ENGINE_VIEWS)/views.hash: $(ENGINE_DIR)/final.odb $(ENGINE_VIEWS)/rrf_engine_views.sdc flow/views.tcl $(FLOW_COMMON) FORCE
+$(ENGINE_VIEWS)/views.hash: $(ENGINE_DIR)/final.odb $(ENGINE_VIEWS)/rrf_engine_views.sdc flow/views.tcl flow/abstract_antennas.tcl flow/extract.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)
 $(ENGINE_VIEWS)/rrf_engine_%.lib: $(ENGINE_VIEWS)/views.hash
-	FLOW_LEVEL=rrf_engine FLOW_BUILD=$(ENGINE_DIR) FLOW_ENGINE_VIEWS=$(ENGINE_VIEWS) FLOW_CORNER=$* \
+	FLOW_LEVEL=rrf_engine FLOW_BUILD=$(ENGINE_DIR) FLOW_ENGINE_VIEWS=$(ENGINE_VIEWS) FLOW_CORNER=$* FLOW_OPENROAD=$(OPENROAD) \
 	$(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/views.tcl $(call logged,$(ENGINE_VIEWS)/$*.log)
 $(ENGINE_LEF) $(ENGINE_CLOCK): $(ENGINE_VIEWS)/rrf_engine_slow.lib
 	@test -f $@
 
 views-engine: $(ENGINE_LEF) $(ENGINE_LIBS) $(ENGINE_CLOCK)
+
+# layer values for the estimates, fitted to the extraction of both routed levels; the
+# result is committed, and every layout stage reads it
+rc-fit: $(ENGINE_ROUTED_DEF) $(TOP_ROUTED_DEF)
+	python3 flow/rc_fit.py $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef flow/rc_layers.tcl \
+		rrf_engine $(ENGINE_ROUTED_DEF) $(ENGINE_DIR)/parasitics/nominal.spef \
+		rrf_top $(TOP_ROUTED_DEF) $(TOP_DIR)/parasitics/nominal.spef
 
 check-floorplan: $(ENGINE_PLACED_DEF) $(TOP_PLACED_DEF)
 	FLOW_LEVEL=rrf_engine FLOW_BUILD=$(ENGINE_DIR) FLOW_ENGINE_VIEWS=$(ENGINE_VIEWS) \
