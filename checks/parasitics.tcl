@@ -1,37 +1,34 @@
 source flow/settings.tcl
 
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $sram_views/lef/$sram_master.lef
-lassign [dict get $corner_libs slow] cell_lib macro_lib
-read_liberty $platform/lib/$cell_lib
-read_liberty $sram_views/lib/$macro_lib
-if {$level eq "rrf_top"} {
-    read_lef $engine_views/$engine_master.lef
-    read_liberty $engine_views/${engine_master}_slow.lib
-}
-read_def $::env(CHECK_DEF)
-read_sdc $sdc
-source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
-
-# a routed layout is extracted, a placed one estimated
 set folder $::env(CHECK_PARASITICS)
 file mkdir $folder
 foreach corner [dict keys $corner_libs] {
     file delete $folder/$corner.spef
 }
+
+# a routed layout is extracted as sign-off extracts it, a placed one estimated
 if {$::env(CHECK_PARASITICS_FROM) eq "routing"} {
-    # The kit's extraction rules are nominal only. The slow corner takes 1.12 times
-    # their capacitance and the fast corner 0.88 times, as sign-off derives max and min
-    # RC. Each adjust_rc scales the extracted values, not those of the one before.
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $folder/typ.spef
-    adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-    write_spef $folder/slow.spef
-    adjust_rc -cc_factor 0.88 -gndc_factor 0.88
-    write_spef $folder/fast.spef
+    set ::env(EXTRACT_DEF) $::env(CHECK_DEF)
+    set ::env(EXTRACT_FOLDER) $folder
+    source flow/extract.tcl
 } else {
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    read_lef $sram_views/lef/$sram_master.lef
+    lassign [dict get $corner_libs slow] cell_lib macro_lib
+    read_liberty $platform/lib/$cell_lib
+    read_liberty $sram_views/lib/$macro_lib
+    if {$level eq "rrf_top"} {
+        read_lef $engine_views/$engine_master.lef
+        read_liberty $engine_views/${engine_master}_slow.lib
+    }
+    read_def $::env(CHECK_DEF)
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+
+    # one nominal estimate stands for every corner
+    set timing_corners typ
+    source flow/rc.tcl
     estimate_parasitics -placement -spef_file $folder/nominal.spef
     foreach corner [dict keys $corner_libs] {
         file link -symbolic $folder/$corner.spef nominal.spef

@@ -13,6 +13,9 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
+# a tenth of the functional period, inside the cells' closely characterized range
+set_max_transition 0.625 [current_design]
+
 set_load 0.010 [all_outputs]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 

@@ -336,6 +336,76 @@ trigger neighbours exchange data with the block unretimed. The top's tree is
 balanced against the latency that the partition's timing view reports. SRAM clock
 pins are joined to the tree after it is built, at the point that gives their lead.
 
+Parasitics
+----------
+
+Routed layouts are timed on the parasitics that sign-off uses. The layout is
+extracted with the kit's nominal rules after every cut layer is given the technology
+LEF's resistance (Cont 22 Ω, Via1 to Via4 20 Ω, TopVia1 4 Ω, TopVia2 2.2 Ω), and
+the slow and fast corners take 1.12 and 0.88 times the nominal capacitance. The route
+ECO and the final reports of both levels read these files, one for each corner.
+
+Before routing, the estimates take the LEF's cut resistances at every corner. Their
+wire values are the ones below, fitted to the nominal extraction of the signed-off
+layouts of both levels, with the capacitance scaled for each corner as above. Each
+net's extracted capacitance and resistance is matched, by least squares, to its
+routed length on each layer, with the vias at the LEF's resistance. Placement
+estimates, which know no layers, take the whole nets' totals over their routed
+length and leave the vias' resistance out, since it does not grow with length.
+``make rc-fit`` fits them again from the last routed layouts.
+
+=====================  ================  ========================  ========================
+layer                  R (Ω/µm)          C, partition (fF/µm)      C, top (fF/µm)
+=====================  ================  ========================  ========================
+Metal1                 0.68              0.094                     0.078
+Metal2                 0.46              0.155                     0.206
+Metal3                 0.45              0.167                     0.167
+Metal4                 0.44              0.133                     0.199
+Metal5                 0.44              0.128                     0.157
+TopMetal1              0.012             (not used)                0.097
+signal nets, whole     0.45 to 0.46      0.155                     0.169
+clock nets, whole      0.42 to 0.45      0.121                     0.129
+=====================  ================  ========================  ========================
+
+The fit leaves a mean error of 13.5% in a partition net's capacitance and 16.2% in a
+top net's, because coupling depends on each wire's neighbours. The top's lower
+layers carry more capacitance per micron than the partition's, because its wires run
+denser in the spine.
+
+The layout tool applies layer values to its own forecast of each net's layers. On
+the signed-off layouts its estimates with the fitted values read the clock nets 14%
+(partition) and 24% (top) heavier than sign-off at the slow corner, and put the top
+registers' mean clock latency at 2.79 ns against sign-off's 2.51 ns. Its forecast
+from the kit's rules, with the LEF's cut resistances, gave 2.48 ns, read the clock
+nets within 2% and the signal nets 14% (partition) and 10% (top) light, and read
+resistance within 10%. The flow therefore lets the layout tool estimate wires from
+the rules and keeps the fitted values for other tools' estimates, such as the own
+checks of a placed layout. The rules carry no corner, so the layout tool's estimate
+is the same at both corners.
+
+Transition limit
+----------------
+
+The slow library characterizes every delay arc for input transitions from 0.0186 to
+2.5074 ns, at 0.0186, 0.0966, 0.174, 0.3294, 0.6408, 1.263 and 2.5074 ns, and sets
+``default_max_transition`` to 2.5074 ns. Above 0.64 ns the delay tables are
+interpolated across a doubling of the transition, and the setup and hold tables have
+only four points (0.0186, 0.516, 1.263 and 2.507 ns). The limit on every net is
+therefore a tenth of the 6.25 ns period, 0.625 ns, which keeps each arc at or below
+the last close point of the delay tables. It is set
+by ``set_max_transition`` at both levels and in both modes, and scan shift keeps it
+although its clock is slower. The SRAM inputs keep their own tighter limit of
+0.595 ns, where their tables end. Clock nets fall under the same limit, and the tree
+is built to 0.15 ns at its sinks, so no separate clock-path limit is set.
+
+The repairs after placement, after the clock tree and after global routing work to
+this limit on the estimates. The route ECO then reads the slow corner on the
+extracted parasitics and gives every driver of a net that is still over the limit
+the next drive strength, or a buffer where the library has no larger size. The nets
+over the limit are listed by a separate timing session on the extracted layout,
+because the layout tool computes no transition on a net held constant, such as the
+buffered net of a tie cell, and sign-off limits those nets too.
+
 Power grid
 ----------
 

@@ -217,8 +217,8 @@ close $handle
 unset netlist
 
 # estimates for new wires until the next extraction
-source $platform/setRC.tcl
-lef_cut_resistances $kit/lef/sg13g2_tech.lef
+set timing_corners $corners
+source flow/rc.tcl
 set_dont_use [concat $dont_use_cells $banned_cells]
 set_opt_config -keep_logic 1
 

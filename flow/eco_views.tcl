@@ -56,4 +56,9 @@ if {$corner eq "slow"} {
 
     write_abstract_lef -bloat_occupied_layers $views/$level.lef
     clip_to_die $views/$level.lef
+
+    # antenna figures of the pins held to the layout, as for the frozen views
+    set block [ord::get_db_block]
+    set lef $views/$level.lef
+    source flow/abstract_antennas.tcl
 }

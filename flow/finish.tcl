@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 set timing_corners {slow fast}
 set input_db $::env(FLOW_BUILD)/12_route_eco.odb
 source flow/open.tcl
+source flow/parasitics.tcl
 source flow/clock_figures.tcl
 
 # the sign-off layout, written before extraction
@@ -9,7 +10,7 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+load_parasitics
 set reports $build/reports
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/final_setup.rpt
 report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/final_hold.rpt

@@ -35,7 +35,11 @@ read_sdc $sdc
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
-source $platform/setRC.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
+source flow/rc.tcl
+
+# a tool's own estimator, where the make include names one
+if {[info exists ::env(FLOW_ESTIMATES)]} {
+    source $::env(FLOW_ESTIMATES)
+}
 set_dont_use $dont_use_cells
 set_opt_config -keep_logic 1

@@ -2,12 +2,11 @@ set ::clock_tree_built 1
 set timing_corners {slow fast}
 set input_db $::env(FLOW_BUILD)/11_route.odb
 source flow/open.tcl
+source flow/parasitics.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $build/reports
-set parasitics $build/parasitics
-file mkdir $parasitics
 
 # signal nets that the router's report names
 proc flagged_nets {report} {
@@ -45,38 +44,6 @@ proc clean_route {report} {
 
 clean_route $reports/route_drc.rpt
 
-# the technology LEF's cut resistances, which setRC.tcl lowers for the estimates
-set handle [open $platform/lef/sg13g2_tech.lef]
-set layer ""
-set cut 0
-foreach line [split [read $handle] \n] {
-    if {[regexp {^\s*LAYER\s+(\w+)} $line -> name]} {
-        set layer $name
-        set cut 0
-    } elseif {[regexp {^\s*TYPE\s+CUT} $line]} {
-        set cut 1
-    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)} $line -> ohms]} {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    }
-}
-close $handle
-
-# parasitics as sign-off extracts them, the nominal capacitance scaled for each corner
-proc load_parasitics {} {
-    global platform parasitics extraction_scale
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $parasitics/nominal.spef
-    set handle [open $parasitics/nominal.spef]
-    set text [read $handle]
-    close $handle
-    foreach {corner scale} $extraction_scale {
-        set handle [open $parasitics/$corner.spef w]
-        puts -nonewline $handle [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
-        close $handle
-        read_spef -corner $corner $parasitics/$corner.spef
-    }
-}
-
 # the next drive strength of a cell's family, if the library has one that may be used
 proc stronger {lib_cell} {
     global dont_use_cells
@@ -95,65 +62,100 @@ proc stronger {lib_cell} {
     return $best
 }
 
-# each slow output on a late path gets the next size of its cell, or a buffer beside
-# it where the library has no larger size; returns the nets whose pins change or move
-proc mend_paths {ends} {
-    global block dbu eco_slew eco_buffer resized
+# each driver gets the next size of its cell, or a buffer beside it where the library
+# has no larger size; registers and macros always get the buffer, because a larger
+# register did not fit beside its locked neighbours. Returns the nets whose pins
+# change or move
+proc mend {pins} {
+    global block dbu eco_buffer resized
     set nets {}
     set done {}
-    foreach end $ends {
-        foreach point [get_property $end points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
-            set slew [get_property $pin slew_max]
-            if {$slew < $eco_slew} continue
-            set cell [get_cells -of_objects $pin]
-            set name [get_full_name $cell]
-            if {$name in $done || [get_property $cell is_sequential] || [get_property $cell is_macro]} continue
-            lappend done $name
-            set net [get_nets -of_objects $pin]
-            set load [expr {[get_property $net capacitance] * 1000}]
-            set master [get_property $cell ref_name]
+    foreach pin $pins {
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {$name in $done} continue
+        lappend done $name
+        set slew [get_property $pin slew_max]
+        set net [get_nets -of_objects $pin]
+        set load [expr {[get_property $net capacitance] * 1000}]
+        set master [get_property $cell ref_name]
+        set larger ""
+        if {![get_property $cell is_macro] && ![get_property $cell is_sequential]} {
             set larger [stronger [get_property $cell liberty_cell]]
-            if {$larger ne ""} {
-                replace_cell $name $larger
-                lappend resized $name
-                foreach cell_pin [get_pins -of_objects $cell] {
-                    if {[llength [get_nets -quiet -of_objects $cell_pin]]} {
-                        lappend nets [get_full_name [get_nets -of_objects $cell_pin]]
-                    }
-                }
-                puts "timing eco: $name $master to $larger, [format %.3f $slew] ns, [format %.1f $load] fF"
-            } else {
-                lassign [[$block findInst $name] getLocation] x y
-                set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-                set buffer [insert_buffer -buffer_cell $eco_buffer -net $net -location $location \
-                    -buffer_name eco_buffer -net_name eco_net]
-                puts "timing eco: [get_full_name $buffer] after $name ($master), [format %.3f $slew] ns, [format %.1f $load] fF"
-                foreach buffer_pin [get_pins -of_objects $buffer] {
-                    lappend nets [get_full_name [get_nets -of_objects $buffer_pin]]
+        }
+        if {$larger ne ""} {
+            replace_cell $name $larger
+            lappend resized $name
+            foreach cell_pin [get_pins -of_objects $cell] {
+                if {[llength [get_nets -quiet -of_objects $cell_pin]]} {
+                    lappend nets [get_full_name [get_nets -of_objects $cell_pin]]
                 }
             }
-            lappend nets [get_full_name $net]
+            puts "timing eco: $name $master to $larger, [format %.3f $slew] ns, [format %.1f $load] fF"
+        } else {
+            lassign [[$block findInst $name] getLocation] x y
+            set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            set buffer [insert_buffer -buffer_cell $eco_buffer -net $net -location $location \
+                -buffer_name eco_buffer -net_name eco_net]
+            puts "timing eco: [get_full_name $buffer] after $name ($master), [format %.3f $slew] ns, [format %.1f $load] fF"
+            foreach buffer_pin [get_pins -of_objects $buffer] {
+                lappend nets [get_full_name [get_nets -of_objects $buffer_pin]]
+            }
         }
+        lappend nets [get_full_name $net]
     }
     return [lsort -unique $nets]
 }
 
-proc late_ends {} {
-    global eco_setup_margin
-    find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $eco_setup_margin
+# slow combinational outputs on paths under the setup margin
+proc late_drivers {} {
+    global eco_setup_margin eco_slew
+    set pins {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+            -slack_max $eco_setup_margin] {
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $pin slew_max] < $eco_slew || [get_property $cell is_sequential]
+                || [get_property $cell is_macro]} continue
+            lappend pins $pin
+        }
+    }
+    return $pins
 }
 
-# rounds of edits on late paths, each placed, routed and extracted again, until they
-# keep the margin on sign-off's parasitics
+# drivers of the nets that break a transition limit at the slow corner
+proc overloaded_drivers {} {
+    global build
+    set handle [open $build/parasitics/slow_slew.rpt]
+    set text [read $handle]
+    close $handle
+    set pins {}
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $text] {
+        set object [get_pins -quiet $name]
+        if {![llength $object]} {
+            set object [get_ports $name]
+        }
+        foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $object] -filter "direction == output"] {
+            if {$pin ni $pins} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+
+# rounds of edits on late paths and on nets over their transition limit, each placed,
+# routed and extracted again, until they keep the margin on sign-off's parasitics
 set summary [open $reports/timing_eco.rpt w]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     load_parasitics
-    set ends [late_ends]
+    set late [late_drivers]
+    set overloaded [overloaded_drivers]
     puts $summary "round $round: setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns,\
-        [llength $ends] endpoints under [format %.3f $eco_setup_margin] ns"
-    if {![llength $ends]} break
+        [llength $late] slow outputs on late paths, [llength $overloaded] drivers over a transition limit"
+    if {![llength $late] && ![llength $overloaded]} break
 
     remove_fillers
     global_route -start_incremental
@@ -164,7 +166,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         }
     }
     set resized {}
-    set nets [mend_paths $ends]
+    set nets [mend [concat $late $overloaded]]
     puts $summary "round $round: [llength $resized] cells resized, [llength $nets] nets changed"
 
     # only the new and resized cells move

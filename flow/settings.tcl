@@ -138,12 +138,20 @@ if {$level eq "rrf_top"} {
 }
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# parasitics
+# routed layouts are extracted in OpenROAD as sign-off extracts them, because the
+# layout tool's own extractor read the partition's nets 3% heavier than sign-off and
+# its worst setup path 0.04 ns worse
+set extraction_scale {slow 1.12 typ 1.0 fast 0.88}
+set extractor openroad
+if {[info exists ::env(FLOW_OPENROAD)]} {
+    set extractor $::env(FLOW_OPENROAD)
+}
+
 # timing eco on the routed layout
-# sign-off scales the kit's nominal extraction rules by corner, and the eco times the
-# layout on the same parasitics, since the layout tool's own extraction read the worst
-# configuration read path 0.5 ns better than sign-off
-set extraction_scale {slow 1.12 fast 0.88}
 set eco_setup_margin 0.1
-set eco_slew 0.4
+# half the transition limit: a late path whose edges are slower than this gains most
+# from a stronger driver
+set eco_slew 0.3
 set eco_buffer sg13g2_buf_4
 set eco_rounds 3

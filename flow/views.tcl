@@ -10,11 +10,22 @@ read_liberty $platform/lib/$cell_lib
 read_liberty $sram_views/lib/$macro_lib
 read_db $build/final.odb
 
-# the port drivers name the slow library, so the view's constraints leave them out
+# parasitics of this corner as sign-off extracts them, so that the top sees the
+# partition's latency as sign-off and flat timing do
+set folder $build/views/parasitics_$corner
+file mkdir $folder
+write_def $folder/layout.def
+set ::env(EXTRACT_DEF) $folder/layout.def
+set ::env(EXTRACT_FOLDER) $folder
+exec $extractor -no_init -threads 1 -exit flow/extract.tcl >& $folder/extract.log
+read_spef $folder/$corner.spef
+
+# the port drivers name the slow library, so the view's constraints leave them out;
+# they are read after the parasitics, because the port budgets count from the
+# registers' mean clock arrival
 set ::clock_tree_built 1
 read_sdc $build/views/${level}_views.sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 write_timing_model -library_name ${level}_$corner $build/views/${level}_$corner.lib
 if {$corner eq "slow"} {

@@ -42,3 +42,7 @@ kit_update_whatif_raised,2026-12-24,uncommitted on 47b4814; frozen layouts of 56
 kit_update_whatif_swapped,2026-12-24,uncommitted on 47b4814; as kit_update_whatif_raised with 9724 banned instances swapped in place on the routed wires; 686 slew misses,rrf_top,routed,0.173,,0.037,,,
 kit_update_eco,2026-12-24,uncommitted on 47b4814; ECO stage on the frozen layouts of 5662eca; 99.1% of other cells kept; sign-off subset passed,rrf_engine_eco,routed,0.115,0.000,0.094,,0,
 kit_update_eco,2026-12-24,uncommitted on 47b4814; ECO stage on the frozen layouts of 5662eca with the ECO partition's views; 99.2% of other cells kept,rrf_top_eco,routed,0.247,0.000,0.112,,0,
+engine_flow_parasitics_before,2026-12-24,5662eca layouts; flow final report on the layout tool's extraction; sign-off setup 0.144 hold 0.051,rrf_engine,routed,0.240,0.000,0.056,,0,557202
+top_flow_parasitics_before,2026-12-24,5662eca layouts; flow final report on the layout tool's extraction; sign-off setup 0.239 hold 0.049,rrf_top,routed,0.367,0.000,0.082,,0,
+engine_flow_parasitics,2026-12-24,uncommitted on 1af29c5; extraction as sign-off's in the route ECO and final report; LEF cut resistances in the estimates; 0.625 ns transition limit; sign-off setup 0.347 hold 0.081,rrf_engine,routed,0.347,0.000,0.081,,0,565210
+top_flow_parasitics,2026-12-24,uncommitted on 1af29c5; as engine_flow_parasitics with eco_slew 0.3; sign-off setup 0.202 hold 0.067; flat setup 0.109 hold 0.051,rrf_top,routed,0.203,0.000,0.068,,0,
