@@ -11,7 +11,7 @@ include tools/eco.mk
 include tools/handoff.mk
 
 .PHONY: help test vectors ci-flow early clean picture signoff signoff-layout-engine signoff-layout-top \
-	signoff-engine signoff-top
+	signoff-engine signoff-top signoff-engine-eco signoff-top-eco
 
 help:
 	@echo "make test       sign-off of design, bench, coverage and mutants (what CI runs first)"
@@ -48,15 +48,34 @@ doc/layout.png: $(TOP_GDS) flow/readme_picture.py
 
 picture: doc/layout.png
 
-# sign-off of every level: each rebuilt to GDS, the sign-off command at both levels,
-# then the own checks on the routed layouts. Every step runs even after one has failed,
-# except those whose layout did not build. A step that is open, with all its misses in
+# sign-off of every level: the frozen design and the ECO, each rebuilt to GDS, the
+# sign-off command at all four levels, then the own checks on the routed layouts of
+# both. A step starts once the steps that it needs have passed, a few at a time
+# (checks/signoff_steps.sh); a step that is open, with all its misses in
 # signoff/pending, counts as not passed, and the target fails at the end if any step
 # did not pass.
 SIGNOFF_BUILD := build/signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := signoff-layout-engine signoff-layout-top signoff-engine signoff-top check-floorplan \
-	check-equivalence check-xprop check-scan check-hold-area check-flat-timing check-cases
+SIGNOFF_JOBS ?= 3
+SIGNOFF_CHECKS := check-floorplan check-equivalence check-xprop check-scan check-hold-area check-flat-timing check-cases
+SIGNOFF_STEPS := \
+	layout-engine::signoff-layout-engine \
+	kit::kit \
+	signoff-engine:layout-engine:signoff-engine \
+	layout-top:layout-engine:signoff-layout-top \
+	eco-engine:layout-engine,kit:eco-engine \
+	eco-views:eco-engine:eco-views \
+	signoff-top:layout-top,signoff-engine:signoff-top \
+	signoff-engine-eco:eco-engine:signoff-engine-eco \
+	eco-top:eco-views,layout-top:eco-top \
+	signoff-top-eco:eco-top,signoff-engine-eco:signoff-top-eco \
+	check-parasitics:layout-top:check-parasitics \
+	$(foreach check,$(SIGNOFF_CHECKS),$(check):check-parasitics:$(check)) \
+	check-kit-cases:kit:check-kit-cases \
+	eco-check:eco-top:eco-check \
+	eco-changes-case:kit:eco-changes-case \
+	check-parasitics-eco:eco-top:check-parasitics-eco \
+	$(foreach check,$(SIGNOFF_CHECKS),$(check)-eco:check-parasitics-eco:$(check)-eco)
 
 signoff-layout-engine: gds-engine views-engine
 signoff-layout-top: gds-top
@@ -74,33 +93,12 @@ signoff-engine:
 signoff-top:
 	$(call signoff_level,rrf_top)
 
+signoff-engine-eco:
+	$(call signoff_level,rrf_engine_eco)
+
+signoff-top-eco:
+	$(call signoff_level,rrf_top_eco)
+
 signoff:
-	@mkdir -p $(SIGNOFF_BUILD)/steps; \
-	rm -f $(SIGNOFF_BUILD)/steps.txt; \
-	failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-		case $$step in \
-			signoff-layout-engine) needs="";; \
-			signoff-layout-top|signoff-engine) needs="signoff-layout-engine";; \
-			*) needs="signoff-layout-engine signoff-layout-top";; \
-		esac; \
-		missing=""; \
-		for need in $$needs; do \
-			case " $$failed " in *" $$need "*) missing="$$missing $$need";; esac; \
-		done; \
-		log=$(SIGNOFF_BUILD)/steps/$$step.log; \
-		start=$$(date +%s); \
-		if [ -n "$$missing" ]; then \
-			echo "not run: the layout step$$missing failed" > $$log; \
-			result=FAIL; \
-		elif $(MAKE) --no-print-directory $$step CHECK_STAGE=routed CHECK_BUILD=$(SIGNOFF_BUILD)/checks > $$log 2>&1; then \
-			result=PASS; \
-			grep -qE '^(SIGNOFF OPEN|OPEN:)' $$log && result=OPEN; \
-		else \
-			result=FAIL; \
-		fi; \
-		[ $$result = PASS ] || failed="$$failed $$step"; \
-		printf '%-4s %-22s %6d s  %s\n' $$result $$step $$(( $$(date +%s) - start )) $$log | tee -a $(SIGNOFF_BUILD)/steps.txt; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: not passed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	@SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_MAKE_FLAGS="CHECK_STAGE=routed CHECK_BUILD=$(SIGNOFF_BUILD)/checks" \
+	bash checks/signoff_steps.sh $(SIGNOFF_BUILD) $(SIGNOFF_STEPS)
