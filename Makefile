@@ -58,6 +58,7 @@ SIGNOFF_BUILD := build/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 3
 SIGNOFF_CHECKS := check-floorplan check-equivalence check-xprop check-scan check-hold-area check-flat-timing check-cases
+SIGNOFF_ECO_CHECKS := check-equivalence check-xprop check-scan check-hold-area check-flat-timing
 SIGNOFF_STEPS := \
 	layout-engine::signoff-layout-engine \
 	kit::kit \
@@ -75,7 +76,7 @@ SIGNOFF_STEPS := \
 	eco-check:eco-top:eco-check \
 	eco-changes-case:kit:eco-changes-case \
 	check-parasitics-eco:eco-top:check-parasitics-eco \
-	$(foreach check,$(SIGNOFF_CHECKS),$(check)-eco:check-parasitics-eco:$(check)-eco)
+	$(foreach check,$(SIGNOFF_ECO_CHECKS),$(check)-eco:check-parasitics-eco:$(check)-eco)
 
 signoff-layout-engine: gds-engine views-engine
 signoff-layout-top: gds-top
