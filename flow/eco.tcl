@@ -262,6 +262,96 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     flush $log
 }
 
+# SRAM clock leads. The raised capacitance slows the registers' deeper tree more than
+# an SRAM's own short branch, which put some leads past the window, so the buffer at
+# such a clock pin takes the size that brings its lead nearest the aim, with a
+# second buffer where even the smallest leaves it long.
+source flow/clock_figures.tcl
+proc sram_registers {sram} {
+    set inputs [lmap pin [get_pins -of_objects [get_cells $sram] -filter "direction == input"] {
+        expr {[regexp {^A_(ADDR|DIN|BM|MEN|WEN|REN)} [get_property $pin lib_pin_name]] ? $pin : [continue]}
+    }]
+    set outputs [get_pins -of_objects [get_cells $sram] -filter "direction == output"]
+    set registers {}
+    foreach pin [get_fanin -to $inputs -startpoints_only -flat -trace_arcs all] {
+        if {[get_property $pin is_register_clock]} {
+            lappend registers [get_full_name $pin]
+        }
+    }
+    foreach pin [get_fanout -from $outputs -endpoints_only -flat -trace_arcs all] {
+        set clock_pin [get_pins -quiet -of_objects [get_property $pin instance] -filter "is_register_clock == 1"]
+        if {[llength $clock_pin] == 1 && [get_full_name [get_property $pin instance]] ne $sram} {
+            lappend registers [get_full_name $clock_pin]
+        }
+    }
+    return [lsort -unique $registers]
+}
+proc lead_of {sram registers} {
+    set sum 0.0
+    foreach register $registers {
+        set sum [expr {$sum + [arrival $register]}]
+    }
+    expr {$sum / [llength $registers] - [arrival $sram/A_CLK]}
+}
+proc best_size {buffer sram registers} {
+    global sram_clock_buffers sram_lead
+    set best {}
+    foreach cell $sram_clock_buffers {
+        replace_cell $buffer $cell
+        set lead [lead_of $sram $registers]
+        if {$best eq "" || abs($lead - $sram_lead) < abs([lindex $best 1] - $sram_lead)} {
+            set best [list $cell $lead]
+        }
+    }
+    replace_cell $buffer [lindex $best 0]
+    return [lindex $best 1]
+}
+proc trim_leads {} {
+    global sram_master sram_lead_window log
+    lassign $sram_lead_window low high
+    set trimmed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $sram_master} continue
+        set sram [$inst getName]
+        set registers [sram_registers $sram]
+        set lead [lead_of $sram $registers]
+        if {$lead <= $high} continue
+        set net [get_nets -of_objects [get_pins $sram/A_CLK]]
+        set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+        set buffer [get_full_name $driver]
+        unset_dont_touch $driver
+        set trimmed_lead [best_size $buffer $sram $registers]
+        lappend trimmed $buffer
+        if {$trimmed_lead > $high} {
+            set location [[[ord::get_db_block] findITerm $sram/A_CLK] getBBox]
+            set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+            set added [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $sram/A_CLK] \
+                -location [list [expr {double([$location xMin]) / $dbu}] [expr {double([$location yMin]) / $dbu}]] \
+                -buffer_name eco_sram_clock -net_name eco_sram_clock_net]
+            set trimmed_lead [best_size [get_full_name $added] $sram $registers]
+            lappend trimmed [get_full_name $added]
+        }
+        set_dont_touch [get_cells $trimmed]
+        puts $log [format "sram lead %s: %.3f to %.3f ns" $sram $lead $trimmed_lead]
+    }
+    return $trimmed
+}
+
+remove_fillers
+global_route -start_incremental
+set before [instance_state]
+set trimmed [trim_leads]
+set changed [changed_since $before]
+if {[llength $changed]} {
+    set nets [place_and_route $changed leads]
+    puts $log "leads: [llength $trimmed] SRAM clock buffers sized or added, $nets nets routed again"
+    load_parasitics $out/parasitics $corners $kit/lef/sg13g2_stdcell.lef $kit/lib
+} else {
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
+}
+
 foreach line [timing_summary final $corners $out/parasitics] {
     puts $log $line
 }
