@@ -110,3 +110,31 @@ was timed with the partition's frozen views, which were written on the nominal
 capacitance without the corner scale. On the raised capacitance and the slow
 corner's scale, the partition's mean register latency reads 1.523 ns against the
 1.331 ns of its frozen view.
+
+On the closure's frozen layouts
+-------------------------------
+
+The what-if was run again (``make eco-whatif``) on the layouts that ``make signoff``
+built from a clean clone of commit b53623c, which carry the 0.625 ns transition
+limit, the flow's sign-off parasitics and the partition's new views. Setup at the
+slow corner, hold at the fast one, func mode, in ns:
+
+==========  ========  ==========  ========  ==========  ==============
+level       banned    raised C    raised C  swapped     swapped
+            instances setup       hold      setup       hold
+==========  ========  ==========  ========  ==========  ==============
+rrf_engine  13,633    +0.166      +0.090    +0.119      +0.075
+rrf_top     8,461     +0.468      +0.067    +0.465      +0.057
+==========  ========  ==========  ========  ==========  ==============
+
+The partition has 4,826 ``sg13g2_inv_1``, 3,538 ``sg13g2_buf_1``, 2,308
+``sg13g2_nand2_1``, 1,477 ``sg13g2_nor2_1``, 807 ``sg13g2_nand2b_1`` and 677
+``sg13g2_nor2b_1``; the top 3,861, 3,602, 624, 199, 75 and 100. No delay cell is
+used. After the swap no slew is over the limit at the partition and one pin is at
+the top. Both levels keep positive setup and hold with the wires as they are, so
+no path needs cells moved, and the frozen design needs no fix for the ECO's sake.
+The flat check of that build's ECO layouts showed one cost that this what-if does
+not time: the registers' clock arrives later under the raised capacitance, which
+put eight partition bank SRAMs (two in each place) and three hit-buffer SRAMs 0.01
+to 0.02 ns past the 0.8 ns end of the lead window. The ECO now sizes those SRAMs'
+clock buffers (runs/eco.rst).
