@@ -264,9 +264,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
 # SRAM clock leads. The raised capacitance slows the registers' deeper tree more than
 # an SRAM's own short branch, which put some leads past the window, so the buffer at
-# such a clock pin takes the size that brings its lead nearest the aim, with a
-# second buffer where even the smallest leaves it long.
+# such a clock pin takes the size that brings its lead nearest the window's middle,
+# with a second buffer where even the smallest leaves it long and both then sized. The sizes step the
+# lead by up to 0.1 ns, so the aim is the specification's window of 0.7 to 0.8 ns
+# less 0.02 ns at each end, which the reroute after the change may use.
 source flow/clock_figures.tcl
+set eco_lead_window {0.72 0.78}
 proc sram_registers {sram} {
     set inputs [lmap pin [get_pins -of_objects [get_cells $sram] -filter "direction == input"] {
         expr {[regexp {^A_(ADDR|DIN|BM|MEN|WEN|REN)} [get_property $pin lib_pin_name]] ? $pin : [continue]}
@@ -294,12 +297,13 @@ proc lead_of {sram registers} {
     expr {$sum / [llength $registers] - [arrival $sram/A_CLK]}
 }
 proc best_size {buffer sram registers} {
-    global sram_clock_buffers sram_lead
+    global sram_clock_buffers eco_lead_window
+    set middle [expr {([lindex $eco_lead_window 0] + [lindex $eco_lead_window 1]) / 2}]
     set best {}
     foreach cell $sram_clock_buffers {
         replace_cell $buffer $cell
         set lead [lead_of $sram $registers]
-        if {$best eq "" || abs($lead - $sram_lead) < abs([lindex $best 1] - $sram_lead)} {
+        if {$best eq "" || abs($lead - $middle) < abs([lindex $best 1] - $middle)} {
             set best [list $cell $lead]
         }
     }
@@ -307,8 +311,8 @@ proc best_size {buffer sram registers} {
     return [lindex $best 1]
 }
 proc trim_leads {} {
-    global sram_master sram_lead_window log
-    lassign $sram_lead_window low high
+    global sram_master eco_lead_window log
+    lassign $eco_lead_window low high
     set trimmed {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ne $sram_master} continue
@@ -328,8 +332,13 @@ proc trim_leads {} {
             set added [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $sram/A_CLK] \
                 -location [list [expr {double([$location xMin]) / $dbu}] [expr {double([$location yMin]) / $dbu}]] \
                 -buffer_name eco_sram_clock -net_name eco_sram_clock_net]
-            set trimmed_lead [best_size [get_full_name $added] $sram $registers]
-            lappend trimmed [get_full_name $added]
+            set added [get_full_name $added]
+            lappend trimmed $added
+
+            # one buffer adds more than the window, so both are sized in turn
+            foreach stage [list $added $buffer $added] {
+                set trimmed_lead [best_size $stage $sram $registers]
+            }
         }
         set_dont_touch [get_cells $trimmed]
         puts $log [format "sram lead %s: %.3f to %.3f ns" $sram $lead $trimmed_lead]
@@ -346,6 +355,12 @@ if {[llength $changed]} {
     set nets [place_and_route $changed leads]
     puts $log "leads: [llength $trimmed] SRAM clock buffers sized or added, $nets nets routed again"
     load_parasitics $out/parasitics $corners $kit/lef/sg13g2_stdcell.lef $kit/lib
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $sram_master} {
+            set sram [$inst getName]
+            puts $log [format "sram lead %s after routing: %.3f ns" $sram [lead_of $sram [sram_registers $sram]]]
+        }
+    }
 } else {
     global_route -end_incremental
     filler_placement $fill_cells
