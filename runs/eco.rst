@@ -158,3 +158,67 @@ Open
   on nominal capacitance without the corner scale, and the frozen layout reads
   1.523 ns on the ECO's parasitics, so the ECO itself adds 0.017 ns. The top's tree
   was balanced to the frozen figure, and only flat timing can show the boundary.
+
+SRAM clock leads
+----------------
+
+The first ``make signoff`` of the closure (clean clone of b53623c) passed sign-off at
+all four levels, but the flat check of the ECO layouts failed on eleven SRAM leads:
+
+::
+
+   FAIL sram_lead/u_engine0/g_bank[2].u_bank.u_memory.u_macro/slow/func: 0.817 ns over the 75 registers at its pins, window 0.7 to 0.8
+   FAIL sram_lead/u_hit_buffer.g_pair[1].g_half[1].u_sram.u_macro/slow/func: 0.821 ns over the 75 registers at its pins, window 0.7 to 0.8
+
+The raised capacitance slows the registers' clock, which passes more wire, more than
+an SRAM's own short branch, so every lead grew by 0.03 to 0.07 ns. The ECO stage now
+measures each SRAM's lead as the flat check does, over the registers at its pins, and
+where one is over 0.78 ns it sizes the SRAM's own clock buffer for the lead nearest
+0.75 ns. Where even the smallest size leaves it long, a ``sg13g2_buf_2`` is added at
+the pin and both buffers are sized in turn. The aim keeps 0.02 ns from each end of
+the specification's window for the reroute that follows.
+
+A first version aimed at the flow's lead of 0.72 ns at the top and sized only the
+added buffer, which put four top SRAMs at 0.66 to 0.69 ns (flat check of the clean
+clone of ee0904f). With both buffers sized, the top stage on the same frozen layout
+gave:
+
+=============================================  ======  =============  ========
+SRAM                                           before  after sizing   routed
+=============================================  ======  =============  ========
+``u_hit_buffer.g_pair[0].g_half[0]``           0.810   0.769          0.783
+``u_hit_buffer.g_pair[0].g_half[1]``           0.781   0.720          0.729
+``u_hit_buffer.g_pair[1].g_half[0]``           0.817   0.776          0.784
+``u_hit_buffer.g_pair[1].g_half[1]``           0.829   0.725          0.725
+``u_reorder``                                  0.775   unchanged      0.776
+``u_seed_buffer``                              0.737   unchanged      0.737
+=============================================  ======  =============  ========
+
+The partition's banks 0 and 2 went from 0.812 and 0.817 ns to 0.771 and 0.775 ns,
+and bank 3 and the hit store from 0.782 and 0.784 ns to 0.746 and 0.750 ns, by
+sizing alone. The leads of the release run are in runs/release_signoff.rst.
+
+Release run
+-----------
+
+In the release run (``make signoff`` of a clean clone of fd05485,
+runs/release_signoff.rst) the ECO ran on the closure's frozen layouts:
+
+=====================================  ==============  ==============
+item                                   partition       top
+=====================================  ==============  ==============
+banned instances swapped               13,633          8,461
+other standard cells kept              21,287 of       14,577 of
+                                       21,317 (99.86%) 14,588 (99.92%)
+cells added (sign-off's frozen check)  52              127
+sign-off setup, slow                   +0.099 ns       +0.444 ns
+sign-off hold, fast                    +0.093 ns       +0.084 ns
+SRAM clock leads (flat check)          0.746 to 0.794  0.725 to 0.784
+router violations, banned left         0, 0            0, 0
+=====================================  ==============  ==============
+
+``make eco-changes`` writes the changed-instance lists to
+``build/flow/eco_changes/LEVEL.csv`` with their summaries beside them. They are about
+1 MB, so they are not committed. In the partition, 9,886 of the swapped cells moved
+and 3,747 stayed in place, at the top 6,017 and 2,444, and swaps are spread over every unit in proportion to its
+logic (the refit lanes hold the most, 1,050 in the first lane's datapath).

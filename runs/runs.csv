@@ -46,3 +46,9 @@ engine_flow_parasitics_before,2026-12-24,5662eca layouts; flow final report on t
 top_flow_parasitics_before,2026-12-24,5662eca layouts; flow final report on the layout tool's extraction; sign-off setup 0.239 hold 0.049,rrf_top,routed,0.367,0.000,0.082,,0,
 engine_flow_parasitics,2026-12-24,uncommitted on 1af29c5; extraction as sign-off's in the route ECO and final report; LEF cut resistances in the estimates; 0.625 ns transition limit; sign-off setup 0.347 hold 0.081,rrf_engine,routed,0.347,0.000,0.081,,0,565210
 top_flow_parasitics,2026-12-24,uncommitted on 1af29c5; as engine_flow_parasitics with eco_slew 0.3; sign-off setup 0.202 hold 0.067; flat setup 0.109 hold 0.051,rrf_top,routed,0.203,0.000,0.068,,0,
+closure_signoff_b53623c,2026-12-25,b53623c clean clone; make signoff with --record; four levels SIGNOFF PASS; ECO flat check failed on 22 SRAM lead items,rrf_top_eco,routed,0.443,0.000,0.084,,0,447640
+closure_signoff_ee0904f,2026-12-25,ee0904f clean clone; make signoff with --release; four levels SIGNOFF PASS; ECO flat check failed on 8 SRAM leads under 0.7 ns,rrf_top_eco,routed,0.444,0.000,0.084,,0,447585
+release_signoff_engine,2026-12-25,fd05485 clean clone; make signoff with --release; every step passed,rrf_engine,routed,0.347,0.000,0.081,,0,565209
+release_signoff_top,2026-12-25,fd05485 clean clone; make signoff with --release; every step passed,rrf_top,routed,0.502,0.000,0.069,,0,429156
+release_signoff_engine_eco,2026-12-25,fd05485 clean clone; make signoff with --release; every step passed,rrf_engine_eco,routed,0.099,0.000,0.093,,0,601778
+release_signoff_top_eco,2026-12-25,fd05485 clean clone; make signoff with --release; every step passed,rrf_top_eco,routed,0.444,0.000,0.084,,0,447585

@@ -5,73 +5,100 @@ track seeds enter on AXI4-Stream, four identical fitting engines find Cherenkov 
 by a Hough vote and refit them with a weighted algebraic circle fit, and the top
 returns one identified result an event, in event order. It is implemented in IHP
 SG13G2 at 160 MHz as two levels: the partition `rrf_engine`, hardened once and placed
-four times, under the top `rrf_top`, with 26 SRAMs of 256x32 in all.
+four times, under the top `rrf_top`, with 26 SRAMs of 256x32 in all. A kit-update ECO
+then brings both levels onto the updated standard-cell kit (no x1 inverter, buffer,
+NAND2 or NOR2, no delay cell, Metal1 to Metal5 capacitance raised 12%).
 
-![rrf_top routed, merged GDS of commit 5662eca, signal metals](doc/layout.png)
+![rrf_top, frozen design, merged GDS from make signoff of commit fd05485, signal metals](doc/layout.png)
 
-**Status: SIGNOFF PASS at both levels** (`rrf_engine` and `rrf_top`, full runs of
-`signoff run` in both modes on the layouts of commit `5662eca`). The kit-update ECO
-has not started.
+**Status: release 1.0 at commit `fd05485`.** One `make signoff` from a clean clone of
+that commit, with an empty build folder, rebuilt the frozen design and the ECO at
+both levels to GDS and gave `SIGNOFF PASS` at all four levels (`rrf_engine`,
+`rrf_top`, `rrf_engine_eco`, `rrf_top_eco`, each a full `signoff run --release`), with
+every own check passing (runs/release_signoff.rst, doc/release_notes.rst).
 
-**RTL freeze** at commit `79c7f34` (runs/rtl_freeze.rst). The outline that 62%
-utilization gives from the frozen RTL's synthesis: partition 1,486.08 x 840.42 um
-(1.249 mm²), top and die 3,012.00 x 2,018.52 um (6.080 mm², 1.49:1). Later RTL changes
-need a reason from a report, a review or a failing test.
+**Frozen design** at commit `fd05485`: the ECO starts from the databases that `make`
+rebuilds from it (runs/release_signoff.rst). The RTL is frozen at `79c7f34`
+(runs/rtl_freeze.rst); the outline that 62% utilization gives from it is the
+partition's 1,486.08 x 840.42 um (1.249 mm²) and the die's 3,012.00 x 2,018.52 um
+(6.080 mm², 1.49:1).
 
 ## Targets and measured results
 
-Sign-off figures are from the full `signoff run --record` of each level on the
-layouts built from commit `5662eca` (RTL of `79c7f34`; partition run 21:15, top run
-21:33 on 2026-12-24; runs/routed_timing_eco.rst, runs/signoff.csv). Figures of the
-own checks (`make check-*`) are from CI's clean build of the same commit. Setup and
-clocks at the slow corner, hold at the fast one.
+All figures are from the one `make signoff` run of a clean clone of commit
+`fd05485` (runs/release_signoff.rst): sign-off figures from its `signoff run
+--release` at each level, the others from the own checks of the same run. Setup and
+clocks are at the slow corner, hold at the fast one. The ECO is timed on the updated
+kit, with the raised capacitance.
 
-| target | limit | measured | run |
+| target | limit | frozen design | after the ECO |
 |---|---|---|---|
-| core clock, partition | 160 MHz (6.25 ns) | setup +0.144 ns, hold +0.051 ns | sign-off, `slack` |
-| core clock, top | 160 MHz (6.25 ns) | setup +0.239 ns, hold +0.049 ns | sign-off, `slack` |
-| flat timing, whole block | no negative slack | setup +0.121 ns, hold +0.034 ns | `make check-flat-timing` |
-| workload throughput | at most 400 cycles a 40-hit event | 361 (one fit lane) | bench `test=workload` |
-| die | 3:2, at most 7 mm² | 3,012.00 x 2,018.52 um, 6.08 mm², 1.49:1 | sign-off figures |
-| starting utilization | 62% at both levels | 61.7% (partition), 61.5% (top) at floorplan | runs/rtl_freeze.rst |
-| channels between partitions | at most 40 um | 39.84 um | `make check-hold-area` (floorplan items) |
-| partition cells | estimate 26,500 | 29,550 (synthesis, one fit lane) | sign-off, `size` |
-| top cells | estimate 22,000 | 17,050 (synthesis) | sign-off, `size` |
-| insertion delay | 5.1 ns from the clock pin, 3.0 ns in a partition | 2.760 ns flat, 1.57 ns in a partition | `make check-flat-timing` |
-| register skew, whole block | 0.7 ns | 0.179 ns flat | `make check-flat-timing` |
-| SRAM clock lead | 0.7 to 0.8 ns | 0.731 to 0.762 ns, all 26 SRAMs | `make check-flat-timing` |
-| hold cells | under 2% of cell area | 0.03% over the block (partition 0%, top 0.18%) | `make check-hold-area` |
-| static IR drop | 1% a level | 0.085% (partition), 0.190% (top) | sign-off, `ir` |
-| DRC, LVS | clean | clean at both levels | sign-off, `drc`, `lvs` |
-| coverage | 90% lines and branches | top 99.6% and 98.9%, partition 99.4% and 98.6% | `make test` |
-| mutants | 85% of all, 70% of control | 93.3%, 85.0% | `make test` |
+| core clock, partition | 160 MHz (6.25 ns) | setup +0.347 ns, hold +0.081 ns | setup +0.099 ns, hold +0.093 ns |
+| core clock, top | 160 MHz (6.25 ns) | setup +0.502 ns, hold +0.069 ns | setup +0.444 ns, hold +0.084 ns (shift mode) |
+| flat timing, whole block | no negative slack | setup +0.371 ns, hold +0.056 ns | setup +0.099 ns, hold +0.020 ns |
+| transition on data nets | 0.625 ns | no pin over, every corner and mode | no pin over, every corner and mode |
+| workload throughput | at most 400 cycles a 40-hit event | 369 (bench) | same RTL |
+| die | 3:2, at most 7 mm² | 3,012.00 x 2,018.52 um, 6.080 mm², 1.49:1 | unchanged |
+| outline goal | partition ≤ 1,249,000 um², die ≤ 6,080,000 um² | 1,248,931 and 6,079,782 um² | unchanged |
+| starting utilization | 62% at both levels | 61.7% (partition), 61.5% (top) at floorplan | — |
+| channels between partitions | at most 40 um | 39.84 um | unchanged |
+| partition cells | estimate 26,500, ceiling 53,000 | 29,541 (synthesis) | same netlist, swapped |
+| top cells | estimate 22,000, ceiling 44,000 | 17,126 (synthesis) | same netlist, swapped |
+| insertion delay | 5.1 ns from the clock pin, 3.0 ns in a partition | 2.755 ns, 1.526 ns | 2.902 ns, 1.626 ns |
+| register skew, whole block | 0.7 ns | 0.277 ns | 0.395 ns |
+| SRAM clock lead | 0.7 to 0.8 ns | 0.710 to 0.787 ns, all 26 SRAMs | 0.725 to 0.794 ns, all 26 SRAMs |
+| hold cells | under 2% of cell area | 0.134% of the block (partition 0.013%, top 0.769%) | 0.224% of the block (partition 0.083%, top 0.981%) |
+| static IR drop | 1% a level | 0.111% (partition), 0.196% (top) | 0.163% (partition), 0.196% (top) |
+| DRC, LVS | clean | clean at both levels | clean at both levels |
+| cells kept by the ECO | 90% of those with no banned master | — | 99.86% (partition), 99.92% (top) |
+| banned instances after the ECO | none | — | none at either level |
+| coverage | 90% lines and branches | top 99.6% and 98.9%, partition 99.4% and 98.6% | same RTL |
+| mutants | 85% of all, 70% of control | top 93.3% and 85.0%, partition 93.3% and 90.0% | same RTL |
+
+The flow's own final report agrees with sign-off within 9 ps of worst setup and
+hold at each level and corner (runs/flow_parasitics.rst).
 
 ## What is closed and what is open
 
 Closed: the specification, interface and integration notes (doc/), the design review,
 the reference model and its vectors, two Murphi models (`make model`), the RTL at full
 size (frozen), the bench (twelve runs at both levels, RTL and gate level), coverage
-and mutants, scan insertion and stitching, clock trees, routing, a timing ECO on the
-routed partition, GDS of both levels with the partition merged into the top, full
-sign-off of both levels, and the project's own checks (equivalence of both routed
-levels with the RTL, four-state, scan flush, hold area, flat timing and clock
-figures), each seen to fail on its bad input. CI routes both levels and runs the
-routed sign-off subset and the own checks.
+and mutants, scan insertion and stitching, clock trees with the SRAM clock lead,
+routing, the flow's parasitics as sign-off extracts them, the transition limit, the
+partition's antenna figures, GDS of both levels with the partition merged, the kit
+update and the ECO at both levels, hand-off views of both designs (`make handoff`),
+full sign-off of all four levels, and the project's own checks (equivalence of the
+routed levels with the RTL, four-state, scan flush, hold area, flat timing and clock
+figures, floorplan, the abstract's antenna figures, the kit update's and the ECO
+measure's bad inputs), each seen to fail on its bad input. CI routes both levels,
+runs the ECO on them and runs the routed sign-off subset at all four levels and the
+own checks.
 
 Open or not checked:
 
-- the locked cell limits are twice the statement of work's estimates, listed in
-  `signoff/pending` (the project holds itself to the estimates; the partition is 11%
-  over its own);
-- the kit-update ECO has not started;
-- the layout flow's own final report times with the layout tool's extraction, which
-  reads 0.1 to 0.2 ns better than sign-off's; only the ECO stage extracts as sign-off
-  does;
-- the DRC runs do not check density, and the stricter antenna deck for the
-  partition's abstract edges has not been run;
-- five surviving mutants are argued unobservable at the ports in
-  doc/verification.rst, and the bench's 16-row figure reads about 10% short because
-  its measuring window ends on a group of four results (runs/fit_lanes.rst).
+- the DRC runs do not check density; the block has no fill beyond filler cells, and
+  integration adds it (doc/integration.rst);
+- five surviving mutants at the top are argued unobservable at the ports in
+  doc/verification.rst; the partition's own mutant run (93.3% of all, 90.0% of
+  control, above its bars) leaves four survivors that have neither a test that kills
+  them nor an argument yet (`rrf_refit_solver.sv:507` result_skip stuck at 0,
+  `rrf_accumulator_bank.sv:114` forward_address bit 4 inverted,
+  `rrf_refit_lane.sv:209` kept bit 7 stuck at 0, `rrf_accumulator_bank.sv:39`
+  read_valid without reset);
+- sign-off's `rtl` comparison of the partition rests 99 of its 14,532 compare points
+  (refit squares) on 20,000 random cycles rather than a proof, as its note says;
+- the 16-row bench figure reads 446 cycles an event against the specification's
+  estimate of 453 (runs/bench_rate_window.rst), not investigated further;
+- the layout tool's own estimates before routing read signal nets 10 to 14% light at
+  the slow corner, because its forecast from the kit's rules has no corner scaling
+  (runs/flow_parasitics.rst); every repair after routing works on sign-off's
+  parasitics;
+- the changed-instance lists of the ECO are written by `make eco-changes` to
+  `build/flow/eco_changes/` and are not committed (about 1 MB); runs/eco.rst has
+  their summaries by kind and unit;
+- the scan_in crossing into the partitions in functional mode is listed as "other"
+  and is not verified by sign-off; `penable` is unread by the APB bridge (listed
+  with its reason).
 
 ## Building and testing
 
@@ -86,11 +113,14 @@ equivalence checker); `make check-tools` lists any that are missing. `make help`
 lists the other targets: `make ci-route` takes both levels through detailed routing,
 `make gds-top` to the merged GDS, `make early` and `make check-floorplan` check the
 placed levels, the `check-*` targets run the project's own checks (with
-`CHECK_STAGE=routed` on the routed layouts), and `make signoff` rebuilds both levels
-to GDS and runs `signoff run` at both levels and every own check (about 45 minutes).
-`make model` runs the protocol models (needs the `rumur` package), `make vectors`
-regenerates the bench's vectors from the reference model, and `make picture` draws
-the picture above from the top's GDS.
+`CHECK_STAGE=routed` on the routed layouts, and `check-*-eco` on the ECO's), `make
+kit` writes the updated kit to `build/kit`, `make eco` runs the ECO on the routed
+frozen levels, `make handoff` writes every level's views to `build/handoff`, and `make
+signoff` rebuilds the frozen design and the ECO to GDS and runs `signoff run` at all
+four levels and every own check (about an hour on 15 cores; `SIGNOFF_FLAGS=--release`
+for a release). `make model` runs the protocol models (needs the `rumur` package),
+`make vectors` regenerates the bench's vectors from the reference model, and `make
+picture` draws the picture above from the frozen top's GDS.
 
 ## Layout of the repository
 
@@ -100,10 +130,11 @@ the picture above from the top's GDS.
 | `tb/` | the top-level testbench and its vectors |
 | `model/` | the reference model, the vector generator and the Murphi models |
 | `constraints/` | SDC by level and mode |
-| `flow/` | layout stages in OpenROAD Tcl |
-| `tools/` | everything that names a tool: synthesis script, make include, versions |
-| `checks/` | the project's own checks |
+| `flow/` | layout stages, the ECO and the hand-off in OpenROAD Tcl |
+| `eco/` | the kit update |
+| `tools/` | everything that names a tool: synthesis script, make includes, versions |
+| `checks/` | the project's own checks and make signoff's step runner |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | specification, interface, integration notes, design review, verification |
+| `doc/` | specification, interface, integration notes, design review, verification, release notes |
 | `runs/` | the runs table and a record of each run that decided something |
 | `tests/cases/` | bad inputs on which the project's own checks are seen to fail |
