@@ -196,11 +196,12 @@ the layout tool's extraction. The flat check's figures are the ones to balance
 against. The SRAM clock leads (0.710 to 0.787 ns at the slow corner) lie inside the
 block and ask nothing of the chip.
 
-The ECO's tree is slower. In the flat check of the same run, the ECO's ``clk``
-registers lie at a mean of 2.597 ns at the slow corner, 1.623 ns at the typical one
-and 1.071 ns at the fast one, and a chip that takes the ECO half balances against
-these. That run's ECO left some SRAM clock leads outside their window, so these three
-figures are to be taken again from the final run.
+The ECO's tree is slower, because the raised capacitance slows its wires. In the
+flat check of the release run (``make signoff`` of a clean clone of ``fd05485``, whose
+frozen layouts equal those above), the ECO's ``clk`` registers lie at a mean of
+2.603 ns at the slow corner, 1.630 ns at the typical one and 1.075 ns at the fast
+one, with 0.395 ns of skew at the slow corner, and a chip that takes the ECO half
+balances against these. The ECO's SRAM clock leads are 0.725 to 0.794 ns.
 
 Resets
 ------

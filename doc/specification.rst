@@ -442,6 +442,12 @@ touched nets. The engine is changed once and its new views serve all four
 placements. The frozen design keeps its placement whitespace spread evenly and
 closes with setup margin that the 12% wire load can use.
 
+The raised capacitance slows the registers' clock more than an SRAM's short clock
+branch, which lengthens the SRAM clock leads by 0.03 to 0.07 ns. The ECO therefore
+measures each lead over the registers at the SRAM's pins and, for a lead over
+0.78 ns, sizes the SRAM's own clock buffer, adding one ``sg13g2_buf_2`` at the pin
+where sizing alone is not enough, so that the lead comes nearest 0.75 ns.
+
 The update removes these masters:
 
 ==========================================  ==========================================
