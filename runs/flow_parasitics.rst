@@ -137,3 +137,7 @@ round and in the final report (about 15 s each for the partition). The layout
 tool's estimates stay nominal at both corners and read signal nets 10 to 14% light
 at the slow corner, because its forecast from the rules takes no corner. The
 partition's timing views are still written from the layout tool's own extraction.
+
+In the release run (runs/release_signoff.rst), with the partition's views now also
+written on sign-off's parasitics, the flow's final report is within 0.001 ns of
+sign-off at the partition and within 0.009 ns at the top, at both corners.

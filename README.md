@@ -78,6 +78,11 @@ Open or not checked:
 
 - the DRC runs do not check density; the block has no fill beyond filler cells, and
   integration adds it (doc/integration.rst);
+- the stricter antenna deck for the partitions' abstract edges found no marker in the
+  top's merged GDS, with or without diodes beside the partition pins, but it ran on
+  the layouts of the antenna change (runs/partition_antennas.rst), not again on the
+  release layouts; the partition's abstract now gives each pin its gate and
+  diffusion area, which the top's antenna repair and sign-off's antenna check read;
 - five surviving mutants at the top are argued unobservable at the ports in
   doc/verification.rst; the partition's own mutant run (93.3% of all, 90.0% of
   control, above its bars) leaves four survivors that have neither a test that kills
