@@ -40,8 +40,8 @@ Not signed off or not checked
 
 - Density is not checked by the DRC runs, and the block carries no metal or active
   fill. Integration adds fill over the whole outline and checks density there.
-- The partition's mutant run leaves four survivors without a killing test or an
-  argument, and the top's five survivors are argued unobservable, not tested
+- Nine surviving mutants, five at the top and four in the partition's draw, are
+  argued unobservable at the ports rather than killed by a test
   (doc/verification.rst).
 - Sign-off's RTL comparison of the partition rests 99 of its compare points on
   random simulation rather than a proof.

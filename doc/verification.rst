@@ -166,8 +166,9 @@ design,bench,coverage,mutants`` on commit 0f9d048, whose RTL is that of commit
 coverage is from ``signoff run signoff/rrf_engine.toml --only design,bench,coverage``
 on the same RTL, with the testbench and the twelve runs described here. The top
 level's check was repeated with the power-on reset of `Power-on reset at gate
-level`_ and gave the same figures and survivors. No exclusion is used at either
-level.
+level`_ and gave the same figures and survivors. The partition's mutants are from
+``signoff run signoff/rrf_engine.toml --only mutants`` on commit 8c144b5, with the
+same RTL and the testbench of commit 291e5e0. No exclusion is used at either level.
 
 ==========  ==================  =========================  ================
 level       figure              result                     bar
@@ -178,9 +179,12 @@ rrf_top     mutants, all        28 of 30 (93.3%)           at least 85%
 rrf_top     mutants, control    17 of 20 (85.0%)           at least 70%
 rrf_engine  lines               946 of 952 (99.4%)         at least 90%
 rrf_engine  branches            430 of 436 (98.6%)         at least 90%
+rrf_engine  mutants, all        28 of 30 (93.3%)           at least 85%
+rrf_engine  mutants, control    18 of 20 (90.0%)           at least 70%
 ==========  ==================  =========================  ================
 
-No mutant of this draw was replaced as proved equivalent. The mutant of
+No mutant of the top level's draw was replaced as proved equivalent, and one in each
+part of the partition's draw was. The mutant of
 ``rrf_engine_registers.sv:69`` (an access to an engine word writes ``DET_FLOOR`` in
 engine 3 whatever its direction) is caught by the reads during traffic of
 ``test=directed``.
@@ -203,12 +207,19 @@ branches at the top:
 Survivors
 ---------
 
-No port sequence shows the five survivors below, so none has a test that kills it.
-A monitor of the internal signals over the twelve runs, kept outside the testbench,
-agreed with the first two and the last of them: 563 skips with no last operation in
-the operand stage, no beat held in a skid entry for more than one cycle, and a busy
-bank in the cycle after each of the 987 cycles in which the mutated ``votes_done``
-would rise early.
+No port sequence shows the nine survivors below, so none has a test that kills it.
+The first five are the top level's. The last four are the partition's, whose mutants
+are drawn in engine 0 alone. A monitor of the internal signals over the twelve runs,
+kept outside the testbench, agreed with the first two and the fifth of them: 563
+skips with no last operation in the operand stage, no beat held in a skid entry for
+more than one cycle, and a busy bank in the cycle after each of the 987 cycles in
+which the mutated ``votes_done`` would rise early. A second such monitor, on engine 0
+over the same runs, agreed with the partition's four. Every one of lane 0's 1,954
+solver results carried the ``result_skip`` that the mutant gives (the previous
+cycle's skip), all 88,153 forwarding compares of bank 3 came an even number of cycles
+after its last update, lane 0 kept 128 hits in 20 jobs and never counted past them,
+and each of the 125 releases of the engine's reset followed a ``clk`` edge inside
+the reset.
 
 .. list-table::
    :header-rows: 1
@@ -255,6 +266,41 @@ would rise early.
        also takes the next loaded event one cycle early, but its votes still wait
        for the banks to be free, so at most that event's first hit reads, and with
        them a refit read, move by one cycle. No result value or order changes.
+   * - ``rrf_refit_solver.sv:507``, ``result_skip`` stuck at 0 where it holds
+       (partition, lane 0)
+     - The flag is then 1 only in the cycle after a skip. The refit reads it only
+       with ``result_valid``, in the state RESULT, which follows either a skip by one
+       cycle, where the flag is 1 with or without the mutant, or the end of the root,
+       where it is 0 in both. A skip sends the solver through RESULT to IDLE, and
+       only a load, which clears the flag, starts the program again. The proof did
+       not end within its frame limit.
+   * - ``rrf_accumulator_bank.sv:114``, ``forward_address[4]`` inverted at the
+       register's output (partition, bank 3)
+     - The inverted bit also feeds the register's hold path, so the stored bit flips
+       in every cycle without an update, and the compare sees the true address an
+       even number of cycles after the last update. A bank updates each vote three
+       cycles after it arrives, and votes only come in alternate cycles of a vote
+       pass, because the vote generator steps a row only while ``phase`` is 0.
+       Between passes the scan clears ``forward_valid``, as reset does. Every compare
+       made with ``forward_valid`` set is therefore an even distance from the update
+       it compares with, including the back-to-back votes to one word of DR-7.
+   * - ``rrf_refit_lane.sv:209``, bit 7 of ``kept`` stuck at 0 at the adder's input
+       (partition, lane 0)
+     - Only a count from 128 up differs. A job claims each of the event's hits once
+       and keeps a hit only where it claimed one, and the hit buffer stores at most
+       64 beats of two hits, so ``kept`` reaches 128 with the last hit of a 128-hit
+       event and is never incremented after it. ``test=directed`` runs such jobs.
+       Only a header with a hit count above 128, which the top never sends, would
+       show it.
+   * - ``rrf_accumulator_bank.sv:39``, ``read_valid`` never reset (partition, bank 2)
+     - ``read_valid`` is read only by ``update_valid``, which has its own reset, and
+       by ``busy``, which only the peak finder reads to start a scan, and the peak
+       finder is held in reset too. The engine's reset comes from its own synchronizer in
+       the top, which releases it on the second ``clk`` edge after ``rst_n`` rises,
+       so every reset holds at least one edge. At that edge ``read_valid`` takes
+       ``issue_valid``, which is held at 0, and it leaves the reset at 0 as it would
+       with its own reset. Only a reset with no ``clk`` edge in it, which the
+       synchronizer never passes on, would show it.
 
 Fault found by short events
 ---------------------------

@@ -125,4 +125,5 @@ Not checked
 
 Density is not checked by the DRC runs. The ECO's flat hold at the fast corner is
 +0.020 ns, the thinnest figure of the release. The partition's mutant run leaves four
-survivors that have neither a test nor an argument (README).
+survivors, which runs/partition_mutants.rst argues unobservable at the ports after
+this run; no test kills them.

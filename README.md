@@ -83,13 +83,9 @@ Open or not checked:
   the layouts of the antenna change (runs/partition_antennas.rst), not again on the
   release layouts; the partition's abstract now gives each pin its gate and
   diffusion area, which the top's antenna repair and sign-off's antenna check read;
-- five surviving mutants at the top are argued unobservable at the ports in
-  doc/verification.rst; the partition's own mutant run (93.3% of all, 90.0% of
-  control, above its bars) leaves four survivors that have neither a test that kills
-  them nor an argument yet (`rrf_refit_solver.sv:507` result_skip stuck at 0,
-  `rrf_accumulator_bank.sv:114` forward_address bit 4 inverted,
-  `rrf_refit_lane.sv:209` kept bit 7 stuck at 0, `rrf_accumulator_bank.sv:39`
-  read_valid without reset);
+- nine surviving mutants (five at the top, four in the partition's own draw) are
+  argued unobservable at the ports in doc/verification.rst; the arguments were checked
+  against the RTL and by a monitor outside the bench, and have no killing test;
 - sign-off's `rtl` comparison of the partition rests 99 of its 14,532 compare points
   (refit squares) on 20,000 random cycles rather than a proof, as its note says;
 - the 16-row bench figure reads 446 cycles an event against the specification's
