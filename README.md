@@ -84,8 +84,8 @@ Open or not checked:
   release layouts; the partition's abstract now gives each pin its gate and
   diffusion area, which the top's antenna repair and sign-off's antenna check read;
 - nine surviving mutants (five at the top, four in the partition's own draw) are
-  argued unobservable at the ports in doc/verification.rst; the arguments were checked
-  against the RTL and by a monitor outside the bench, and have no killing test;
+  argued unobservable at the ports in doc/verification.rst, from the RTL and in part
+  from a monitor's counts outside the bench, and have no killing test;
 - sign-off's `rtl` comparison of the partition rests 99 of its 14,532 compare points
   (refit squares) on 20,000 random cycles rather than a proof, as its note says;
 - the 16-row bench figure reads 446 cycles an event against the specification's
