@@ -8,7 +8,8 @@ Release 1.0 is commit ``fd05485``. It holds the frozen design of the ring fitter
 (RTL frozen at ``79c7f34``) and the kit-update ECO of both levels. One ``make
 signoff`` from a clean clone of that commit, with an empty build folder, rebuilt
 every level to GDS and ran ``signoff run --release`` at each, in 34 minutes on
-15 cores (runs/release_signoff.rst).
+15 cores (runs/release_signoff.rst). A second such run from another clean clone
+of the commit passed again with the same figures.
 
 Signed off
 ~~~~~~~~~~

@@ -9,6 +9,10 @@ check, and ended in 33 minutes 38 seconds with::
 
    make signoff: every step passed
 
+A second run of the same command from another clean clone of ``fd05485`` ended the
+same way in 28 minutes 53 seconds, with the same four verdicts and the same figures
+at every level, and CI (``.ci/run``) passed on a clean clone of the commit in 1,343 s.
+
 The frozen design is the database that ``make`` rebuilds from this commit, and the ECO
 starts from it. The RTL is that of ``79c7f34``.
 

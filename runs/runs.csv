@@ -53,3 +53,4 @@ release_signoff_top,2026-12-25,fd05485 clean clone; make signoff with --release;
 release_signoff_engine_eco,2026-12-25,fd05485 clean clone; make signoff with --release; every step passed,rrf_engine_eco,routed,0.099,0.000,0.093,,0,601778
 release_signoff_top_eco,2026-12-25,fd05485 clean clone; make signoff with --release; every step passed,rrf_top_eco,routed,0.444,0.000,0.084,,0,447585
 partition_mutants,2026-12-25,8c144b5; partition mutants 28 of 30 and 18 of 20; four survivors argued with no bench change,rrf_engine,rtl mutants,,,,,,
+release_signoff_repeat,2026-12-25,fd05485 second clean clone; make signoff with --release; every step passed with the same figures at all four levels,rrf_top_eco,routed,0.444,0.000,0.084,,0,447585

@@ -15,7 +15,9 @@ NAND2 or NOR2, no delay cell, Metal1 to Metal5 capacitance raised 12%).
 that commit, with an empty build folder, rebuilt the frozen design and the ECO at
 both levels to GDS and gave `SIGNOFF PASS` at all four levels (`rrf_engine`,
 `rrf_top`, `rrf_engine_eco`, `rrf_top_eco`, each a full `signoff run --release`), with
-every own check passing (runs/release_signoff.rst, doc/release_notes.rst).
+every own check passing (runs/release_signoff.rst, doc/release_notes.rst). A second
+`make signoff SIGNOFF_FLAGS=--release` from another clean clone of the same commit passed again
+with the same figures, and CI passed on it in 22 minutes.
 
 **Frozen design** at commit `fd05485`: the ECO starts from the databases that `make`
 rebuilds from it (runs/release_signoff.rst). The RTL is frozen at `79c7f34`
