@@ -27,8 +27,8 @@ partition's 1,486.08 x 840.42 um (1.249 mm²) and the die's 3,012.00 x 2,018.52 
 
 ## Targets and measured results
 
-All figures are from the one `make signoff` run of a clean clone of commit
-`fd05485` (runs/release_signoff.rst): sign-off figures from its `signoff run
+All figures are from the first `make signoff` run of a clean clone of commit
+`fd05485` (runs/release_signoff.rst; the second gave the same): sign-off figures from its `signoff run
 --release` at each level, the others from the own checks of the same run. Setup and
 clocks are at the slow corner, hold at the fast one. The ECO is timed on the updated
 kit, with the raised capacitance.
