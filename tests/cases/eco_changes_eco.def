@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN eco_case ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 40000 15120 ) ;
-COMPONENTS 13 ;
+COMPONENTS 15 ;
     - u_memory RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 20000 0 ) N ;
     - u_count._10_ sg13g2_inv_1 + PLACED ( 0 0 ) N ;
     - u_count._11_ sg13g2_nand2_2 + PLACED ( 1440 0 ) N ;
@@ -18,5 +18,7 @@ COMPONENTS 13 ;
     - hold5 sg13g2_buf_2 + PLACED ( 7200 11340 ) FS ;
     - FILLER_0_1 sg13g2_fill_1 + PLACED ( 4320 0 ) N ;
     - eco_hold1 sg13g2_buf_2 + PLACED ( 10560 11340 ) FS ;
+    - spare_0 sg13g2_inv_2 + PLACED ( 12480 0 ) N ;
+    - spare_1 sg13g2_nand2_2 + PLACED ( 12480 3780 ) FS ;
 END COMPONENTS
 END DESIGN
