@@ -78,9 +78,9 @@ check-xprop: $(ENGINE_NETLIST) $(TOP_NETLIST) $(CHECK_ENGINE_NETLIST) $(CHECK_TO
 # chains traced in the last netlists and held against the stitch record, then flushed
 check-scan: $(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST)
 	@mkdir -p $(CHECK_BUILD)/scan
-	python3 checks/scan_chains.py $(CHECK_ENGINE_NETLIST) --top rrf_engine --record $(CHECK_ENGINE_CHAINS) \
+	$(TCLSH) checks/scan_chains.tcl $(CHECK_ENGINE_NETLIST) --top rrf_engine --record $(CHECK_ENGINE_CHAINS) \
 		--plusargs $(CHECK_BUILD)/scan/rrf_engine.args
-	python3 checks/scan_chains.py $(CHECK_TOP_NETLIST) --top rrf_top --record $(CHECK_TOP_CHAINS) \
+	$(TCLSH) checks/scan_chains.tcl $(CHECK_TOP_NETLIST) --top rrf_top --record $(CHECK_TOP_CHAINS) \
 		--box rrf_engine $(CHECK_ENGINE_NETLIST) $(CHECK_ENGINE_CHAINS) --plusargs $(CHECK_BUILD)/scan/rrf_top.args
 	$(call simulation,scan/rrf_engine,scan_shift_engine_tb,$(CHECK_ENGINE_NETLIST) tests/scan_flush.sv tests/scan_shift_engine_tb.sv,$(CHECK_BUILD)/scan/rrf_engine.args,SCAN PASS)
 	$(call simulation,scan/rrf_top,scan_shift_top_tb,$(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST) tests/scan_flush.sv tests/scan_shift_top_tb.sv,$(CHECK_BUILD)/scan/rrf_top.args,SCAN PASS)

@@ -80,23 +80,26 @@ eco-top: $(TOP_ECO_DEF) $(TOP_ECO_GDS) $(TOP_ECO_DIR)/synth.v $(TOP_ECO_DIR)/fro
 eco: eco-engine eco-views eco-top eco-check
 
 # changed instances of each level against its frozen layout; fails under 90% of the
-# other standard cells kept, or on any banned instance left
+# other standard cells kept, or on any banned instance left. Spare cells (instances
+# named spare_*) that the ECO adds are listed as added spare and stay out of the share.
 ECO_LEVELS := rrf_engine:$(ENGINE_ROUTED_DEF):$(ENGINE_ECO_DEF) rrf_top:$(TOP_ROUTED_DEF):$(TOP_ECO_DEF)
-eco-changes: $(ENGINE_ROUTED_DEF) $(TOP_ROUTED_DEF) $(ENGINE_ECO_DEF) $(TOP_ECO_DEF) $(KIT_DIR)/banned.txt checks/eco_changes.py
+eco-changes: $(ENGINE_ROUTED_DEF) $(TOP_ROUTED_DEF) $(ENGINE_ECO_DEF) $(TOP_ECO_DEF) $(KIT_DIR)/banned.txt checks/eco_changes.tcl
 	@mkdir -p $(ECO_CHANGES)
 	@status=0; \
 	for entry in $(ECO_LEVELS); do \
 		IFS=: read level frozen eco <<< "$$entry"; \
-		python3 checks/eco_changes.py $$frozen $$eco --banned $(KIT_DIR)/banned.txt --level $$level \
+		$(TCLSH) checks/eco_changes.tcl $$frozen $$eco --banned $(KIT_DIR)/banned.txt --level $$level \
 			--csv $(ECO_CHANGES)/$$level.csv --summary $(ECO_CHANGES)/$$level.txt || status=1; \
 	done; \
 	exit $$status
 
-# a pair of small layouts in which a banned inverter is left and a fifth of the other
-# cells have moved, where the measure must fail
-eco-changes-case: $(KIT_DIR)/banned.txt checks/eco_changes.py
+# two ECOs of one small frozen layout: in the first a banned inverter is left and a
+# quarter of the other cells have changed, where the measure must fail for both; the
+# second swaps the banned cells in place and adds three spare cells and one other
+# cell, where it must pass with the spares counted apart
+eco-changes-case: $(KIT_DIR)/banned.txt checks/eco_changes.tcl
 	@mkdir -p $(ECO_CHANGES)/case
-	@if python3 checks/eco_changes.py tests/cases/eco_changes_frozen.def tests/cases/eco_changes_eco.def \
+	@if $(TCLSH) checks/eco_changes.tcl tests/cases/eco_changes_frozen.def tests/cases/eco_changes_eco.def \
 			--banned $(KIT_DIR)/banned.txt --level case --csv $(ECO_CHANGES)/case/case.csv \
 			--summary $(ECO_CHANGES)/case/case.txt > $(ECO_CHANGES)/case/case.log 2>&1; then \
 		echo "FAIL case eco_changes: the measure passed"; exit 1; \
@@ -106,6 +109,17 @@ eco-changes-case: $(KIT_DIR)/banned.txt checks/eco_changes.py
 			|| { echo "FAIL case eco_changes: no '$$reason' in $(ECO_CHANGES)/case/case.log"; exit 1; }; \
 	done; \
 	grep '^FAIL' $(ECO_CHANGES)/case/case.log | sed 's/^/PASS case eco_changes: /'
+	@if ! $(TCLSH) checks/eco_changes.tcl tests/cases/eco_changes_frozen.def tests/cases/eco_changes_spares.def \
+			--banned $(KIT_DIR)/banned.txt --level spares --csv $(ECO_CHANGES)/case/spares.csv \
+			--summary $(ECO_CHANGES)/case/spares.txt > $(ECO_CHANGES)/case/spares.log 2>&1; then \
+		echo "FAIL case eco_changes_spares: the measure failed (see $(ECO_CHANGES)/case/spares.log)"; exit 1; \
+	fi; \
+	for line in '^  added spare  *3$$' '^  added  *1$$' '^kept with their master and place: 8 (100.00%'; do \
+		grep -q "$$line" $(ECO_CHANGES)/case/spares.txt \
+			|| { echo "FAIL case eco_changes_spares: no '$$line' in $(ECO_CHANGES)/case/spares.txt"; exit 1; }; \
+	done; \
+	echo "PASS case eco_changes_spares: $$(grep '^kept' $(ECO_CHANGES)/case/spares.txt), $$(grep -c ',added spare$$' \
+		$(ECO_CHANGES)/case/spares.csv) listed as added spare"
 
 # each eco level routed without a violation, its stage timing at least 0 at every
 # corner, and the changed-instance measure

@@ -155,7 +155,7 @@ views-engine: $(ENGINE_LEF) $(ENGINE_LIBS) $(ENGINE_CLOCK)
 # layer values for the estimates, fitted to the extraction of both routed levels; the
 # result is committed, and every layout stage reads it
 rc-fit: $(ENGINE_ROUTED_DEF) $(TOP_ROUTED_DEF)
-	python3 flow/rc_fit.py $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef flow/rc_layers.tcl \
+	$(TCLSH) flow/rc_fit.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef flow/rc_layers.tcl \
 		rrf_engine $(ENGINE_ROUTED_DEF) $(ENGINE_DIR)/parasitics/nominal.spef \
 		rrf_top $(TOP_ROUTED_DEF) $(TOP_DIR)/parasitics/nominal.spef
 

@@ -81,9 +81,9 @@ $$($(1)_rrf_top_out)/rrf_top.lef: $$($(1)_rrf_top_session)
 	@mkdir -p $$(@D) $$($(1)_rrf_top_logs)
 	$$($(1)_rrf_top_env) HANDOFF_STEP=abstract \
 	$(LAYPNR) -threads $(HANDOFF_THREADS) -exit flow/handoff_views.tcl $$(call logged,$$($(1)_rrf_top_logs)/abstract.log)
-$$($(1)_rrf_top_out)/pins_by_edge.rst: $(4)/final.def flow/pin_edges.py
+$$($(1)_rrf_top_out)/pins_by_edge.rst: $(4)/final.def flow/pin_edges.tcl
 	@mkdir -p $$(@D)
-	python3 flow/pin_edges.py $$< > $$@
+	$(TCLSH) flow/pin_edges.tcl $$< > $$@
 endef
 
 # the manifest lists every view with its size and checksum, and is written only when
@@ -100,6 +100,33 @@ $$($(1)_$(2)_out)/manifest.txt: $$(addprefix $$($(1)_$(2)_out)/,$$($(1)_$(2)_fil
 	done > manifest.txt
 	@cat $$@
 endef
+
+# the manifest step on the frozen partition's views, written as stubs from the list in
+# tests/cases, which leaves one view out; the step must fail on that view and write no
+# manifest. -o keeps make from building the views, the missing one included.
+HANDOFF_CASE := $(CHECK_BUILD)/handoff_case
+HANDOFF_CASE_OUT := $(HANDOFF_CASE)/frozen/rrf_engine
+.PHONY: handoff-manifest-case
+handoff-manifest-case:
+	@rm -rf $(HANDOFF_CASE)
+	@mkdir -p $(HANDOFF_CASE_OUT)
+	@left_out=""; \
+	for view in $(frozen_rrf_engine_files); do \
+		if grep -qxF $$view tests/cases/handoff_missing_view.txt; then echo "stub of $$view" > $(HANDOFF_CASE_OUT)/$$view; \
+		else left_out="$$left_out $$view"; fi; \
+	done; \
+	left_out=$${left_out# }; \
+	if [ -z "$$left_out" ] || [ "$$left_out" != "$${left_out%% *}" ]; then \
+		echo "FAIL case handoff_missing_view: the list leaves out '$$left_out', not one view"; exit 1; \
+	fi; \
+	if $(MAKE) --no-print-directory HANDOFF_BUILD=$(HANDOFF_CASE) $(foreach view,$(frozen_rrf_engine_files),-o $(HANDOFF_CASE_OUT)/$(view)) \
+			$(HANDOFF_CASE_OUT)/manifest.txt > $(HANDOFF_CASE)/case.log 2>&1; then \
+		echo "FAIL case handoff_missing_view: the manifest step passed"; exit 1; \
+	fi; \
+	line=$$(grep -m 1 "^hand-off view missing or empty: $(HANDOFF_CASE_OUT)/$$left_out$$" $(HANDOFF_CASE)/case.log) \
+		|| { echo "FAIL case handoff_missing_view: failed, but not on $$left_out (see $(HANDOFF_CASE)/case.log)"; exit 1; }; \
+	[ ! -e $(HANDOFF_CASE_OUT)/manifest.txt ] || { echo "FAIL case handoff_missing_view: a manifest was left"; exit 1; }; \
+	echo "PASS case handoff_missing_view: $$line"
 
 $(eval $(call handoff_level,frozen,rrf_engine,$(HANDOFF_FROZEN_ENGINE),$(HANDOFF_FROZEN_KIT),$(HANDOFF_FROZEN_ENGINE)/views))
 $(eval $(call handoff_level,frozen,rrf_top,$(HANDOFF_FROZEN_TOP),$(HANDOFF_FROZEN_KIT),$(HANDOFF_FROZEN_ENGINE)/views))
