@@ -75,6 +75,7 @@ SIGNOFF_STEPS := \
 	check-kit-cases:kit:check-kit-cases \
 	eco-check:eco-top:eco-check \
 	eco-changes-case:kit:eco-changes-case \
+	handoff-manifest-case::handoff-manifest-case \
 	check-parasitics-eco:eco-top:check-parasitics-eco \
 	$(foreach check,$(SIGNOFF_ECO_CHECKS),$(check)-eco:check-parasitics-eco:$(check)-eco)
 

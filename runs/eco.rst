@@ -108,7 +108,7 @@ levels. The stage times the functional mode only. The top's worst hold at sign-o
 Changed instances
 -----------------
 
-``make eco-changes`` runs ``checks/eco_changes.py`` at each level. It compares the
+``make eco-changes`` runs ``checks/eco_changes.tcl`` at each level. It compares the
 frozen and ECO DEFs by instance name, leaves fill out, and writes a CSV of every
 changed instance and a summary. The measure fails when fewer than 90% of the frozen
 standard cells that use no banned master keep their master and place, when a banned

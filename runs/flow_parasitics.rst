@@ -36,7 +36,7 @@ The fix:
   session. The own checks' parasitics (``checks/parasitics.tcl``) use the same script.
 - ``flow/rc.tcl`` replaces ``setRC.tcl``. It gives every corner of the session the
   LEF's cut resistances and per-layer and whole-net values fitted to sign-off's
-  nominal extraction of both signed-off layouts (``flow/rc_fit.py``, output
+  nominal extraction of both signed-off layouts (``flow/rc_fit.py``, since ported to ``flow/rc_fit.tcl`` with the same output,
   ``flow/rc_layers.tcl``), with the capacitance scaled by corner.
 - The fitted layer values were tried as the layout tool's estimates and rejected.
   The tool applies them to its own forecast of each net's layers, and read the clock
