@@ -36,8 +36,8 @@ The fix:
   session. The own checks' parasitics (``checks/parasitics.tcl``) use the same script.
 - ``flow/rc.tcl`` replaces ``setRC.tcl``. It gives every corner of the session the
   LEF's cut resistances and per-layer and whole-net values fitted to sign-off's
-  nominal extraction of both signed-off layouts (``flow/rc_fit.py``, since ported to ``flow/rc_fit.tcl`` with the same output,
-  ``flow/rc_layers.tcl``), with the capacitance scaled by corner.
+  nominal extraction of both signed-off layouts (``flow/rc_fit.py``, output
+  ``flow/rc_layers.tcl``; since ported to ``flow/rc_fit.tcl``, which gives the same file), with the capacitance scaled by corner.
 - The fitted layer values were tried as the layout tool's estimates and rejected.
   The tool applies them to its own forecast of each net's layers, and read the clock
   nets 14% (partition) and 24% (top) heavy, with the top registers' mean clock
