@@ -124,6 +124,8 @@ if {$scope eq "flat"} {
     set sram_pins [dict create]
     set unclocked {}
     foreach pin [all_registers -clock_pins] {
+        # a spare flop's clock is tied low until a fix takes it
+        if {[regexp {(^|/)spare_} [get_full_name [get_property $pin instance]]]} continue
         set clocks [get_full_name [get_property $pin clocks]]
         set arrival [get_property $pin arrival_max_rise]
         set early [get_property $pin arrival_min_rise]

@@ -395,8 +395,9 @@ foreach inst $cells {
         incr scan_flop_count
     }
 }
+# spare flops stay off the chains until a fix takes one
 set plain [lmap inst $cells {
-    if {![dict exists $scan_twins [[$inst getMaster] getName]]} continue
+    if {![dict exists $scan_twins [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     $inst getName
 }]
 judge scan_swap [expr {[llength $plain] == 0}] "$scan_flop_count mux-d flops, [llength $plain] plain flops left"

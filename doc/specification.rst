@@ -467,3 +467,96 @@ The update names x1 NAND2 and NOR2 cells without saying whether the versions wit
 one inverted input count. The stricter reading is taken, so ``sg13g2_nand2b_1`` and
 ``sg13g2_nor2b_1`` are banned as well. The kit has no larger delay cell, so a delay
 cell becomes the buffer of the same function.
+
+Spare cells
+-----------
+
+Both ECO levels carry groups of spare cells, so that a later fix can be made in the
+metal layers alone. The groups are placed after the kit-update repair and before
+fill, in the whitespace only, with every other cell locked, and the only new wires
+are their tie nets. The partition gets its groups once, so each of its four
+placements carries them. The top places its own in the spine and the channels.
+Every spare instance and tie net is named ``spare_NN_...``, NN being the group
+(``spare_07_nor2_2_1``, ``spare_07_low_2``), so that a later change finds them by
+query and can list them among the exceptions of its frozen comparison.
+
+A group holds the gates of a small fix, all masters of the updated kit:
+
+====================  =====  ==========================================
+master                count  note
+====================  =====  ==========================================
+``sg13g2_nand2_2``    2
+``sg13g2_nor2_2``     2
+``sg13g2_a21oi_2``    1
+``sg13g2_o21ai_1``    1      the kit has no larger OAI
+``sg13g2_inv_2``      1
+``sg13g2_inv_4``      1
+``sg13g2_buf_4``      1
+``sg13g2_mux2_2``     1
+``sg13g2_xor2_1``     1      the kit has no larger XOR
+``sg13g2_dfrbp_1``    1      Q and Q_N
+``sg13g2_tielo``      3      eight inputs each
+``sg13g2_tiehi``      1      the flop's reset
+====================  =====  ==========================================
+
+That is 16 cells and 215.9 um² a group. Every input is held by a tie cell of its
+own group, never by a rail, so that a fix cuts only metal to reuse it. A tie cell
+drives at most eight inputs, the library's fanout limit. The flop's clock and data
+are tied low and its reset high, so its clock pin is off the clock tree and it never
+switches. Its state after power-up is unknown and reaches nothing, because every
+spare output is left open. A fix that takes the flop connects its clock to a leaf
+of the tree, whose balance must then be checked again. Spares and their tie nets are
+dont_touch, so that no repair sizes or removes them.
+
+Reach
+~~~~~
+
+A fix is taken to be new logic between registers. A register's output drives a
+wire to a group, one or two of its gates form the new function, and the last gate
+drives a wire back to a register or SRAM input, both wires on Metal2 to Metal4. The
+register's output must then drive its own load, the wire and the spare's input
+within the 0.625 ns transition limit. That limit, not the period, sets how far a
+group may be:
+
+==============================================  ==============  ==============
+figure, slow corner                             partition       top
+==============================================  ==============  ==============
+wire, heaviest of Metal2 to Metal4 (fitted      0.210 fF/um     0.259 fF/um
+value, raised 12% and scaled by 1.12)           (Metal3)        (Metal2)
+load that brings ``sg13g2_sdfrbpq_1`` Q to      0.0976 pF       0.0976 pF
+0.625 ns, at a 0.15 ns clock edge
+median load of a register output, ECO layout    0.025 pF        0.025 pF
+spare input, every gate but ``inv_4``           0.0055 pF       0.0055 pF
+left for the wire                               0.0671 pF       0.0671 pF
+reach                                           319 um          259 um
+==============================================  ==============  ==============
+
+At the reach a fix of a NAND and a NOR takes about 1.9 ns: 0.78 ns from clock to
+output at the full load, 0.21 ns in the NAND, 0.43 ns in the NOR as it drives the
+wire back, 0.47 ns of setup, and under 0.01 ns in each wire at 0.45 Ω/um. The period
+leaves 6.06 ns after the uncertainty. A register with more than the median load
+reaches less, in proportion, for example 200 um in the partition and 162 um at the
+top at the 90th percentile (0.05 pF).
+
+Count and placement
+~~~~~~~~~~~~~~~~~~~
+
+The groups take 1.5% of the level's standard-cell area, rounded up to whole
+groups. That is 42 groups in the partition (of 601,800 um² of cells) and 32 at the
+top (of 447,600 um²). Where that count cannot bring every register and SRAM pin
+within reach, the ECO adds groups up to 2% and stops beyond it.
+
+The first group starts at the middle of the level and each further one at the pin
+farthest from those before it. Every group then moves to the middle of its pins'
+span along the two diagonals, where the farthest Manhattan distance is least, and
+the best of thirty rounds is kept. A target must lie where the gaps of the rows
+around it hold a whole group and one gap takes its flop. The cells then go, the
+widest first, into the nearest gaps that no Metal1 wire of a routed net crosses, so
+that few existing wires have to move. The ECO stops if any register or SRAM pin lies
+beyond the reach from the farthest cell of its nearest group, or if any supply pin
+of a spare is not on VDD or VSS.
+
+Sign-off's equivalence and RTL comparisons pass over logic that drives nothing, so
+the ECO's copy of the synthesized netlist holds no spares. The flat timing and
+floorplan checks leave the spare flops out of the clock sinks and the scan swap by
+their name.

@@ -267,9 +267,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # such a clock pin takes the size that brings its lead nearest the window's middle,
 # with a second buffer where even the smallest leaves it long and both then sized. The sizes step the
 # lead by up to 0.1 ns, so the aim is the specification's window of 0.7 to 0.8 ns
-# less 0.02 ns at each end, which the reroute after the change may use.
+# less 0.02 ns at the low end, which the reroute after the change may use, and 0.04 ns
+# at the high end, since metal fill slows the registers' long clock wires more than an
+# SRAM's short branch (runs/fill_timing.rst).
 source flow/clock_figures.tcl
-set eco_lead_window {0.72 0.78}
+set eco_lead_window {0.72 0.76}
 proc sram_registers {sram} {
     set inputs [lmap pin [get_pins -of_objects [get_cells $sram] -filter "direction == input"] {
         expr {[regexp {^A_(ADDR|DIN|BM|MEN|WEN|REN)} [get_property $pin lib_pin_name]] ? $pin : [continue]}
@@ -367,7 +369,7 @@ if {[llength $changed]} {
     global_connect
 }
 
-foreach line [timing_summary final $corners $out/parasitics] {
+foreach line [timing_summary repaired $corners $out/parasitics] {
     puts $log $line
 }
 set left [banned_instances]
@@ -378,23 +380,5 @@ close $log
 # took away without a change of cells
 detailed_route -check_only -output_drc $reports/eco_check_drc.rpt
 clean_route $reports/eco_check_drc.rpt
-check_placement
-check_antennas -report_file $reports/eco_antennas.rpt
-detailed_route -check_only -output_drc $reports/eco_final_drc.rpt
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -scene slow \
-    -fields {slew cap fanout} -digits 3 > $reports/eco_setup.rpt
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -scene fast \
-    -digits 3 > $reports/eco_hold.rpt
-foreach corner $corners {
-    report_check_types -max_slew -max_capacitance -violators -scene $corner > $reports/eco_limits_$corner.rpt
-}
 
-write_db $out/final.odb
-write_def $out/final.def
-write_verilog $out/final.v
-
-# the partition's layout is merged into the top's afterwards, and the kit ships the
-# SRAM's bit cell frame without layout
-set layouts [list $kit/gds/sg13g2_stdcell.gds $sram_views/gds/$sram_master.gds]
-set empty "^(${engine_master}|RM_IHPSG13_1P_BITKIT_16x2_.*)\$"
-write_gds -tech $kit_lyt -cells $layouts -allow_empty $empty $out/final_own.gds
+write_db $out/repaired.odb
