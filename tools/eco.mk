@@ -39,10 +39,20 @@ define eco_level
 $(3)/eco.hash: $(2)/final.odb $(2)/synth.v flow/eco.tcl $(ECO_COMMON) constraints/$(1)_func.sdc \
 		constraints/$(1)_ports.sdc $(4) FORCE
 	$$(content_stamp)
-$(3)/final.odb: $(3)/eco.hash
+$(3)/repaired.odb: $(3)/eco.hash
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_ENGINE_VIEWS=$(ENGINE_ECO_VIEWS) ECO_KIT=$(KIT_DIR) FLOW_OPENROAD=$(OPENROAD) ECO_OUT=$(3) \
 	$(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/eco.tcl $(call logged,$(3)/eco.log)
-$(3)/final.def $(3)/final.v $(3)/final_own.gds $(3)/synth.v: $(3)/final.odb
+$(3)/synth.v: $(3)/repaired.odb
+	@test -f $$@
+
+# spare cells in the whitespace of the repaired layout
+$(3)/spares.hash: $(3)/repaired.odb flow/eco_spares.tcl $(ECO_COMMON) constraints/$(1)_func.sdc \
+		constraints/$(1)_ports.sdc $(4) FORCE
+	$$(content_stamp)
+$(3)/final.odb: $(3)/spares.hash
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_ENGINE_VIEWS=$(ENGINE_ECO_VIEWS) ECO_KIT=$(KIT_DIR) FLOW_OPENROAD=$(OPENROAD) ECO_OUT=$(3) \
+	$(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/eco_spares.tcl $(call logged,$(3)/spares.log)
+$(3)/final.def $(3)/final.v $(3)/final_own.gds: $(3)/final.odb
 	@test -f $$@
 
 # the frozen layout as sign-off reads it for the comparison
@@ -130,7 +140,7 @@ eco-check: eco-changes
 		if [ ! -f $$report ]; then echo "FAIL $$report is missing"; status=1; \
 		elif [ -s $$report ]; then echo "FAIL $$report: $$(grep -c 'violation type' $$report) violations"; status=1; \
 		else echo "PASS $$report is empty"; fi; \
-		summary=$$folder/reports/eco.rpt; \
+		summary=$$folder/reports/spares.rpt; \
 		lines=$$(grep '^final ' $$summary 2>/dev/null); \
 		if [ -z "$$lines" ]; then echo "FAIL $$summary has no final timing"; status=1; continue; fi; \
 		awk -v folder=$$folder '{ bad = ($$4 < 0 || $$6 < 0 || $$8 > 0 || $$10 > 0); if (bad) failed = 1; \
