@@ -67,9 +67,13 @@ SIGNOFF_STEPS := \
 	eco-engine:layout-engine,kit:eco-engine \
 	eco-views:eco-engine:eco-views \
 	signoff-top:layout-top,signoff-engine:signoff-top \
-	signoff-engine-eco:eco-engine:signoff-engine-eco \
+	eco-fill-engine:eco-engine,layout-top:eco-fill-engine \
+	signoff-engine-eco:eco-fill-engine:signoff-engine-eco \
 	eco-top:eco-views,layout-top:eco-top \
-	signoff-top-eco:eco-top,signoff-engine-eco:signoff-top-eco \
+	eco-fill-top:eco-top,eco-fill-engine:eco-fill-top \
+	signoff-top-eco:eco-fill-top,signoff-engine-eco:signoff-top-eco \
+	fill-extract-case:eco-engine:fill-extract-case \
+	check-fill-timing:eco-fill-top,check-parasitics-eco:check-fill-timing \
 	check-parasitics:layout-top:check-parasitics \
 	$(foreach check,$(SIGNOFF_CHECKS),$(check):check-parasitics:$(check)) \
 	check-kit-cases:kit:check-kit-cases \
