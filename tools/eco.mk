@@ -16,7 +16,8 @@ ECO_CHANGES := $(FLOW_BUILD)/eco_changes
 WHATIF_DIR := $(FLOW_BUILD)/eco_whatif
 ECO_COMMON := flow/settings.tcl flow/eco_kit.tcl flow/eco_extract.tcl flow/rc.tcl flow/rc_layers.tcl flow/abstract_antennas.tcl $(KIT_FILES)
 
-.PHONY: eco eco-whatif eco-engine eco-views eco-top eco-check eco-changes eco-changes-case
+.PHONY: eco eco-whatif eco-engine eco-views eco-top eco-check eco-changes eco-changes-case eco-fill-engine eco-fill-top \
+	check-fill-timing fill-extract-case
 
 # what the kit update costs the frozen layouts: each level and mode timed on the raised
 # capacitance, before and after every banned instance takes its replacement in place
@@ -65,10 +66,28 @@ endef
 $(eval $(call eco_level,rrf_engine,$(ENGINE_DIR),$(ENGINE_ECO_DIR)))
 $(eval $(call eco_level,rrf_top,$(TOP_DIR),$(TOP_ECO_DIR),$(ENGINE_ECO_LEF) $(ENGINE_ECO_LIBS),$(ENGINE_LEF)))
 
-$(ENGINE_ECO_GDS): $(ENGINE_ECO_DIR)/final_own.gds
-	cp $< $@
-$(TOP_ECO_GDS): $(TOP_ECO_DIR)/final_own.gds $(ENGINE_ECO_GDS) flow/merge_gds.py
+# fill of each ECO level's GDS, the partition's first. Its TopMetal2 fill keeps out of
+# the top's straps in every placement, which the frozen top's DEF gives, and the top
+# takes the filled partition and fills its own area around it.
+SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+$(ENGINE_ECO_DIR)/fill.hash: $(ENGINE_ECO_DIR)/final_own.gds $(ENGINE_ECO_DEF) $(TOP_ROUTED_DEF) flow/fill.py FORCE
+	$(content_stamp)
+$(ENGINE_ECO_GDS): $(ENGINE_ECO_DIR)/fill.hash
+	python3 flow/fill.py --level rrf_engine --gds $(ENGINE_ECO_DIR)/final_own.gds --def $(ENGINE_ECO_DEF) \
+		--top-def $(TOP_ROUTED_DEF) --lef $(SRAM_LEF) --out $@ --summary $(ENGINE_ECO_DIR)/fill_summary.txt \
+		--shapes $(ENGINE_ECO_DIR)/fill_shapes.gds $(call logged,$(ENGINE_ECO_DIR)/fill.log)
+$(TOP_ECO_DIR)/merged.gds: $(TOP_ECO_DIR)/final_own.gds $(ENGINE_ECO_GDS) flow/merge_gds.py
 	python3 flow/merge_gds.py $(TOP_ECO_DIR)/final_own.gds $(ENGINE_ECO_GDS) $@ $(call logged,$(TOP_ECO_DIR)/merge.log)
+$(TOP_ECO_DIR)/fill.hash: $(TOP_ECO_DIR)/merged.gds $(ENGINE_ECO_GDS) $(TOP_ECO_DEF) flow/fill.py FORCE
+	$(content_stamp)
+$(TOP_ECO_GDS): $(TOP_ECO_DIR)/fill.hash
+	python3 flow/fill.py --level rrf_top --gds $(TOP_ECO_DIR)/merged.gds --def $(TOP_ECO_DEF) \
+		--partition $(ENGINE_ECO_GDS) --lef $(SRAM_LEF) --out $@ --summary $(TOP_ECO_DIR)/fill_summary.txt \
+		--shapes $(TOP_ECO_DIR)/fill_shapes.gds $(call logged,$(TOP_ECO_DIR)/fill.log)
+$(ENGINE_ECO_DIR)/fill_shapes.gds: $(ENGINE_ECO_GDS)
+	@test -f $@
+$(TOP_ECO_DIR)/fill_shapes.gds: $(TOP_ECO_GDS)
+	@test -f $@
 
 # the eco partition's views, one corner a session, on the updated kit
 $(ENGINE_ECO_VIEWS)/rrf_engine_views.sdc: $(ENGINE_SDC)
@@ -84,10 +103,12 @@ $(ENGINE_ECO_VIEWS)/rrf_engine_%.lib: $(ENGINE_ECO_VIEWS)/views.hash
 $(ENGINE_ECO_LEF) $(ENGINE_ECO_CLOCK): $(ENGINE_ECO_VIEWS)/rrf_engine_slow.lib
 	@test -f $@
 
-eco-engine: $(ENGINE_ECO_DEF) $(ENGINE_ECO_GDS) $(ENGINE_ECO_DIR)/synth.v $(ENGINE_ECO_DIR)/frozen.odb
+eco-engine: $(ENGINE_ECO_DEF) $(ENGINE_ECO_DIR)/final_own.gds $(ENGINE_ECO_DIR)/synth.v $(ENGINE_ECO_DIR)/frozen.odb
 eco-views: $(ENGINE_ECO_LEF) $(ENGINE_ECO_LIBS) $(ENGINE_ECO_CLOCK)
-eco-top: $(TOP_ECO_DEF) $(TOP_ECO_GDS) $(TOP_ECO_DIR)/synth.v $(TOP_ECO_DIR)/frozen.odb
-eco: eco-engine eco-views eco-top eco-check
+eco-top: $(TOP_ECO_DEF) $(TOP_ECO_DIR)/final_own.gds $(TOP_ECO_DIR)/synth.v $(TOP_ECO_DIR)/frozen.odb
+eco-fill-engine: $(ENGINE_ECO_GDS)
+eco-fill-top: $(TOP_ECO_GDS)
+eco: eco-engine eco-views eco-top eco-check eco-fill-engine eco-fill-top
 
 # changed instances of each level against its frozen layout; fails under 90% of the
 # other standard cells kept, or on any banned instance left. Spare cells (instances
@@ -169,3 +190,38 @@ ECO_CHECKS := check-parasitics check-equivalence check-xprop check-scan check-ho
 
 $(addsuffix -eco,$(ECO_CHECKS)): %-eco: $(ECO_CHECK_FILES)
 	$(MAKE) --no-print-directory $(foreach file,$(ECO_CHECK_FILES),-o $(file)) $* $(ECO_CHECK_VARS)
+
+# the fill's coupling in timing. Sign-off extracts the database, which holds no fill,
+# so each level's own fill joins its extraction as grounded shapes, a bound of the
+# floating fill's load, and the flat timing check runs on those parasitics.
+define fill_parasitics
+$(2)/fill_rects.txt: $(2)/fill_shapes.gds flow/fill_rects.py
+	python3 flow/fill_rects.py $(2)/fill_shapes.gds $$@ $(call logged,$(2)/fill_rects.log)
+$(2)/fill_parasitics/slow.spef: $(2)/fill_rects.txt $(2)/final.def flow/fill_extract.tcl $(PARASITICS_SCRIPTS) $(4)
+	@mkdir -p $$(@D)
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(3) FLOW_ENGINE_VIEWS=$(ENGINE_ECO_VIEWS) EXTRACT_KIT=$(KIT_DIR) \
+	EXTRACT_DEF=$(2)/final.def EXTRACT_FILL=$(2)/fill_rects.txt EXTRACT_FOLDER=$$(@D) \
+	timeout 1800 $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit flow/fill_extract.tcl $(call logged,$$(@D)/extract.log)
+endef
+$(eval $(call fill_parasitics,rrf_engine,$(ENGINE_ECO_DIR),$(ENGINE_DIR)))
+$(eval $(call fill_parasitics,rrf_top,$(TOP_ECO_DIR),$(TOP_DIR),$(ENGINE_ECO_LEF)))
+
+FILL_PARASITICS := $(ENGINE_ECO_DIR)/fill_parasitics/slow.spef $(TOP_ECO_DIR)/fill_parasitics/slow.spef
+check-fill-timing: $(ECO_CHECK_FILES) $(FILL_PARASITICS)
+	$(MAKE) --no-print-directory $(foreach file,$(ECO_CHECK_FILES) $(FILL_PARASITICS),-o $(file)) check-flat-timing \
+		$(filter-out CHECK_BUILD=%,$(ECO_CHECK_VARS)) CHECK_BUILD=$(CHECK_BUILD)/eco_fill \
+		CHECK_ENGINE_PARASITICS=$(ENGINE_ECO_DIR)/fill_parasitics CHECK_TOP_PARASITICS=$(TOP_ECO_DIR)/fill_parasitics
+
+# a fill list with a layer that has no routing, where the filled extraction must stop
+fill-extract-case: $(ENGINE_ECO_DEF)
+	@mkdir -p $(ECO_CHANGES)/fill_case
+	@if FLOW_LEVEL=rrf_engine FLOW_BUILD=$(ENGINE_DIR) FLOW_ENGINE_VIEWS=$(ENGINE_ECO_VIEWS) EXTRACT_KIT=$(KIT_DIR) \
+			EXTRACT_DEF=$(ENGINE_ECO_DEF) EXTRACT_FILL=tests/cases/fill_extract_no_routing_layer.txt \
+			EXTRACT_FOLDER=$(ECO_CHANGES)/fill_case timeout 600 $(OPENROAD) -no_init -threads 1 -exit flow/fill_extract.tcl \
+			> $(ECO_CHANGES)/fill_case/extract.log 2>&1; then \
+		echo "FAIL case fill_extract_no_routing_layer: the extraction ran"; exit 1; \
+	fi; \
+	if ls $(ECO_CHANGES)/fill_case/*.spef > /dev/null 2>&1; then \
+		echo "FAIL case fill_extract_no_routing_layer: a SPEF was written"; exit 1; fi; \
+	grep -m 1 'is no routing layer' $(ECO_CHANGES)/fill_case/extract.log | sed 's/^/PASS case fill_extract_no_routing_layer: /' | grep . \
+		|| { echo "FAIL case fill_extract_no_routing_layer: no 'is no routing layer' in $(ECO_CHANGES)/fill_case/extract.log"; exit 1; }
