@@ -781,7 +781,11 @@ class Fill:
                 os.close(handle)
                 staged.append((temporary, path))
                 writer(temporary)
+            # mkstemp makes its files private, and the outputs are read by other steps
+            mask = os.umask(0)
+            os.umask(mask)
             for temporary, path in staged:
+                os.chmod(temporary, 0o666 & ~mask)
                 os.replace(temporary, path)
         finally:
             for temporary, _ in staged:
