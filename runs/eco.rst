@@ -28,9 +28,14 @@ Stage
    size, or a buffer where it has none. The changed and new cells are legalized with
    all others locked, and their nets and every net left without wires are routed
    again. A round that changes nothing ends the loop.
-5. Fill and supply connections are restored. The router's own check must find
-   nothing. ``final.odb``, ``final.def``, ``final.v`` and the GDS are then written
-   with the updated kit's cell layouts.
+5. Filler cells and supply connections are restored, and the SRAM clock leads are
+   trimmed. The layout is written as ``repaired.odb``.
+6. Since release 1.1, ``flow/eco_spares.tcl`` places the spare groups in the
+   whitespace with every other cell locked, routes their tie nets and runs the last
+   checks. The router's own check must find nothing. ``final.odb``, ``final.def``,
+   ``final.v`` and the GDS are then written with the updated kit's cell layouts
+   (runs/spares.rst). ``flow/fill.py`` adds the metal and active fill to the GDS of
+   each level (runs/fill.rst).
 
 The floorplan, pins, macros and clock tree are not touched. At the top, the database
 keeps the frozen partition abstract that it holds, so the ECO partition's LEF is read
@@ -176,7 +181,9 @@ measures each SRAM's lead as the flat check does, over the registers at its pins
 where one is over 0.78 ns it sizes the SRAM's own clock buffer for the lead nearest
 0.75 ns. Where even the smallest size leaves it long, a ``sg13g2_buf_2`` is added at
 the pin and both buffers are sized in turn. The aim keeps 0.02 ns from each end of
-the specification's window for the reroute that follows.
+the specification's window for the reroute that follows. Release 1.1 lowers the top
+of the aim to 0.76 ns, so that the metal fill's load on the registers' clock wires
+fits the window (runs/fill_timing.rst).
 
 A first version aimed at the flow's lead of 0.72 ns at the top and sized only the
 added buffer, which put four top SRAMs at 0.66 to 0.69 ns (flat check of the clean

@@ -155,6 +155,16 @@ other joined to that wire only through Metal3. The kit's deck passed it, and the
 stricter copy marked the gate on Metal2 and, since its sums carry on upward, on every
 layer above.
 
+Release 1.1 layouts
+-------------------
+
+The stricter deck was run again on the ECO layouts of release 1.1, with the spare
+groups and the SRAM lead aim of 0.72 to 0.76 ns, at one thread each: the partition's
+GDS (7 min 53 s) and the top's GDS with the partition merged (17 min 35 s, 3.1 GB).
+Both ran all 33 of its steps to the end, and neither report holds a marker. The GDS
+files were those of the ECO before fill. Fill shapes join no net, so they add no
+metal to any gate's antenna sum.
+
 Not checked
 -----------
 
