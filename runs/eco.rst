@@ -211,18 +211,18 @@ Release run
 In the release run (``make signoff`` of a clean clone of fd05485,
 runs/release_signoff.rst) the ECO ran on the closure's frozen layouts:
 
-=====================================  ==============  ==============
-item                                   partition       top
-=====================================  ==============  ==============
-banned instances swapped               13,633          8,461
-other standard cells kept              21,287 of       14,577 of
-                                       21,317 (99.86%) 14,588 (99.92%)
-cells added (sign-off's frozen check)  52              127
-sign-off setup, slow                   +0.099 ns       +0.444 ns
-sign-off hold, fast                    +0.093 ns       +0.084 ns
-SRAM clock leads (flat check)          0.746 to 0.794  0.725 to 0.784
-router violations, banned left         0, 0            0, 0
-=====================================  ==============  ==============
+=====================================  ===============  ===============
+item                                   partition        top
+=====================================  ===============  ===============
+banned instances swapped               13,633           8,461
+other standard cells kept              21,287 of        14,577 of
+                                       21,317 (99.86%)  14,588 (99.92%)
+cells added (sign-off's frozen check)  52               127
+sign-off setup, slow                   +0.099 ns        +0.444 ns
+sign-off hold, fast                    +0.093 ns        +0.084 ns
+SRAM clock leads (flat check)          0.746 to 0.794   0.725 to 0.784
+router violations, banned left         0, 0             0, 0
+=====================================  ===============  ===============
 
 ``make eco-changes`` writes the changed-instance lists to
 ``build/flow/eco_changes/LEVEL.csv`` with their summaries beside them. They are about
