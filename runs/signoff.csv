@@ -15,18 +15,18 @@ rrf_engine,timed_endpoints,21088
 rrf_engine,wire_length_um,1.68035e+06
 rrf_engine_eco,bench_cycles_per_event,369
 rrf_engine_eco,bench_rows16_cycles_per_event,446
-rrf_engine_eco,cell_area_um2,601724
+rrf_engine_eco,cell_area_um2,610812
 rrf_engine_eco,core_area_um2,1.24706e+06
 rrf_engine_eco,die_area_um2,1.24893e+06
 rrf_engine_eco,excepted_endpoints,0
 rrf_engine_eco,exceptions,4
-rrf_engine_eco,hold_slack_ns,0.102024
+rrf_engine_eco,hold_slack_ns,0.06769
 rrf_engine_eco,period_ns,6.25
-rrf_engine_eco,power_mw,45.4176
-rrf_engine_eco,setup_slack_ns,0.101357
+rrf_engine_eco,power_mw,45.4398
+rrf_engine_eco,setup_slack_ns,0.097189
 rrf_engine_eco,synth_cells,29541
 rrf_engine_eco,timed_endpoints,21088
-rrf_engine_eco,wire_length_um,1.72523e+06
+rrf_engine_eco,wire_length_um,1.73373e+06
 rrf_top,bench_cycles_per_event,369
 rrf_top,bench_rows16_cycles_per_event,446
 rrf_top,cell_area_um2,429156
@@ -44,16 +44,16 @@ rrf_top,timed_endpoints,19010
 rrf_top,wire_length_um,1.82112e+06
 rrf_top_eco,bench_cycles_per_event,369
 rrf_top_eco,bench_rows16_cycles_per_event,446
-rrf_top_eco,cell_area_um2,447642
+rrf_top_eco,cell_area_um2,454578
 rrf_top_eco,core_area_um2,6.07978e+06
 rrf_top_eco,die_area_um2,6.07978e+06
 rrf_top_eco,excepted_endpoints,3624
 rrf_top_eco,exceptions,11
-rrf_top_eco,hold_slack_ns,0.084474
+rrf_top_eco,hold_slack_ns,0.085662
 rrf_top_eco,max_delays_ns,6.25
 rrf_top_eco,period_ns,6.25
-rrf_top_eco,power_mw,217.088
-rrf_top_eco,setup_slack_ns,0.443344
+rrf_top_eco,power_mw,217.197
+rrf_top_eco,setup_slack_ns,0.436644
 rrf_top_eco,synth_cells,17126
 rrf_top_eco,timed_endpoints,19010
-rrf_top_eco,wire_length_um,1.84672e+06
+rrf_top_eco,wire_length_um,1.85442e+06
