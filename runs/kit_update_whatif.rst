@@ -1,5 +1,5 @@
 Kit update what-if on the frozen layouts
-=======================================
+========================================
 
 The frozen layouts of both levels were timed as the kit update will see them,
 before the ECO changes anything. ``make eco-whatif`` runs ``flow/eco_whatif.tcl``
@@ -26,18 +26,18 @@ Each banned master takes the next size of its family. The delay cells have no
 larger size and would take ``sg13g2_buf_2``, but neither level uses one, because
 hold repair was barred from them.
 
-=====================  ==================  ==========  ======
-banned master          replacement         partition   top
-=====================  ==================  ==========  ======
-``sg13g2_inv_1``       ``sg13g2_inv_2``    4,591       3,927
-``sg13g2_buf_1``       ``sg13g2_buf_2``    3,368       4,601
-``sg13g2_nand2_1``     ``sg13g2_nand2_2``  2,392       688
-``sg13g2_nor2_1``      ``sg13g2_nor2_2``   1,505       266
-``sg13g2_nand2b_1``    ``sg13g2_nand2b_2`` 821         94
-``sg13g2_nor2b_1``     ``sg13g2_nor2b_2``  650         148
-``sg13g2_dlygate4sd*`` ``sg13g2_buf_2``    0           0
-total                                      13,327      9,724
-=====================  ==================  ==========  ======
+======================  ===================  ==========  ======
+banned master           replacement          partition   top
+======================  ===================  ==========  ======
+``sg13g2_inv_1``        ``sg13g2_inv_2``     4,591       3,927
+``sg13g2_buf_1``        ``sg13g2_buf_2``     3,368       4,601
+``sg13g2_nand2_1``      ``sg13g2_nand2_2``   2,392       688
+``sg13g2_nor2_1``       ``sg13g2_nor2_2``    1,505       266
+``sg13g2_nand2b_1``     ``sg13g2_nand2b_2``  821         94
+``sg13g2_nor2b_1``      ``sg13g2_nor2b_2``   650         148
+``sg13g2_dlygate4sd*``  ``sg13g2_buf_2``     0           0
+total                                        13,327      9,724
+======================  ===================  ==========  ======
 
 The banned instances are 39% of the partition's 34,064 standard cells (fill
 excluded) and 40% of the top's 24,089.
@@ -119,13 +119,13 @@ built from a clean clone of commit b53623c, which carry the 0.625 ns transition
 limit, the flow's sign-off parasitics and the partition's new views. Setup at the
 slow corner, hold at the fast one, func mode, in ns:
 
-==========  ========  ==========  ========  ==========  ==============
-level       banned    raised C    raised C  swapped     swapped
-            instances setup       hold      setup       hold
-==========  ========  ==========  ========  ==========  ==============
-rrf_engine  13,633    +0.166      +0.090    +0.119      +0.075
-rrf_top     8,461     +0.468      +0.067    +0.465      +0.057
-==========  ========  ==========  ========  ==========  ==============
+==========  =========  ==========  ========  ==========  ==============
+level       banned     raised C    raised C  swapped     swapped
+            instances  setup       hold      setup       hold
+==========  =========  ==========  ========  ==========  ==============
+rrf_engine  13,633     +0.166      +0.090    +0.119      +0.075
+rrf_top     8,461      +0.468      +0.067    +0.465      +0.057
+==========  =========  ==========  ========  ==========  ==============
 
 The partition has 4,826 ``sg13g2_inv_1``, 3,538 ``sg13g2_buf_1``, 2,308
 ``sg13g2_nand2_1``, 1,477 ``sg13g2_nor2_1``, 807 ``sg13g2_nand2b_1`` and 677

@@ -29,14 +29,14 @@ leads tuned on them fell to 0.55 to 0.65 ns after routing. The flow now loads th
 rules in every stage. The final report first extracted without handing the result
 to the timer, which read 0.85 ns with no wire load at all.
 
-=============================  ===========  ===========  =============
-run                            register     SRAM leads   register skew
-                               mean, ns     ns           ns
-=============================  ===========  ===========  =============
+=============================  ===========  =============  =============
+run                            register     SRAM leads     register skew
+                               mean, ns     ns             ns
+=============================  ===========  =============  =============
 first tree, root tap           1.11         0.55 to 0.69
-delay stage, estimates         1.37         0.67 to 0.86 0.12
-extraction rules, after route  1.30         0.72 to 0.77 0.14
-=============================  ===========  ===========  =============
+delay stage, estimates         1.37         0.67 to 0.86   0.12
+extraction rules, after route  1.30         0.72 to 0.77   0.14
+=============================  ===========  =============  =============
 
 The last row is the routed partition with parasitics extracted by the layout tool
 at the slow corner. The fast corner's leads are not held to the window, and the
