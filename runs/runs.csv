@@ -54,3 +54,8 @@ release_signoff_engine_eco,2026-12-25,fd05485 clean clone; make signoff with --r
 release_signoff_top_eco,2026-12-25,fd05485 clean clone; make signoff with --release; every step passed,rrf_top_eco,routed,0.444,0.000,0.084,,0,447585
 partition_mutants,2026-12-25,8c144b5; partition mutants 28 of 30 and 18 of 20; four survivors argued with no bench change,rrf_engine,rtl mutants,,,,,,
 release_signoff_repeat,2026-12-25,fd05485 second clean clone; make signoff with --release; every step passed with the same figures at all four levels,rrf_top_eco,routed,0.444,0.000,0.084,,0,447585
+spares_engine,2026-12-25,uncommitted spare stage on c42efcf with the release 1.0 build; make eco-engine with the spare stage; 42 groups 1.51% of cell area,rrf_engine_eco,routed,0.098,0.000,0.093,,0,
+spares_top,2026-12-25,uncommitted spare stage on c42efcf with the release 1.0 build; make eco-top with the spare stage; 32 groups 1.54% of cell area,rrf_top_eco,routed,0.437,0.000,0.086,,0,
+fill_keepout_trials,2026-12-25,uncommitted before 166520d; partition fill with clock keep-outs 2.0/2.0 to 1.2/0.8 um; Metal2 33.50% to 35.91%,rrf_engine_eco,fill,,,,,,
+fill_timing,2026-12-25,74bf532; check-fill-timing on grounded fill with the 1.2/0.8 um clock keep-out; flat setup and hold,flat,routed,0.027,0.000,0.015,,,
+signoff_record_eco,2026-12-25,74bf532 in a clone with the 1.1 ECO build; signoff run --record at both ECO levels; SIGNOFF PASS with density,rrf_top_eco,routed,0.437,0.000,0.086,,0,454578

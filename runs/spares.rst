@@ -64,6 +64,22 @@ shift mode. The top's setup path (``u_mass_id.bit_count[1]`` to
 its gates and 1 ps in its launch clock. Clock latency, skew and clock slew at
 sign-off are within 1 ps of the release at both levels, and port skew within 2 ps.
 
+The release layouts differ from this run, since the ECO's SRAM lead aim was then
+lowered to 0.76 ns (runs/fill_timing.rst), which changes a few clock buffers before
+the spare stage runs. With the same groups and counts, the stage's report on them
+gives::
+
+   spares: 42 groups of 16 cells, 672 cells, 9068.4 um2, 1.51% of 601743.9 um2 of standard cells
+   spares: 1344 supply pins, each on VDD or VSS
+   spares: every cell within 42.1 um of its group's target
+   spares: 28290 register and SRAM pins, the farthest u_refit.candidate_center_x\[3\]\[1\]$_DFFE_PP_/SCE at 184.6 um from group 34 (reach 319 um)
+   spares: 32 groups of 16 cells, 512 cells, 6909.2 um2, 1.54% of 447668.7 um2 of standard cells
+   spares: 1024 supply pins, each on VDD or VSS
+   spares: 25506 register and SRAM pins, the farthest u_hit_buffer.g_pair\[0\].g_half\[0\].u_sram.u_macro/A_DIN[0] at 237.6 um from group 30 (reach 259 um)
+
+Sign-off counted 726 cells added at the partition and 642 at the top in its frozen
+comparison, the spares included.
+
 Placement
 ---------
 
