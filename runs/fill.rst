@@ -95,8 +95,8 @@ none                                      38.98%
 1.2 / 0.8 um (taken)                      35.91%
 ========================================  ============================
 
-The fill takes 143 s for the partition and about 6 minutes for the top, in one
-thread.
+In the release run the fill took 198 s for the partition and 524 s for the top, in
+one thread each.
 
 Sign-off
 --------

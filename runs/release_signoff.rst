@@ -1,23 +1,26 @@
 Release sign-off
 ================
 
+Release 1.1
+-----------
+
 ``make signoff SIGNOFF_FLAGS=--release`` was run in a clean clone of commit
-``fd05485`` with an empty build folder, on 15 cores and with nothing else running
-for most of it. It rebuilt the frozen design and the kit-update ECO at both levels
-from the RTL to GDS, ran ``signoff run --release`` at all four levels and every own
-check, and ended in 33 minutes 38 seconds with::
+``d78f136`` with an empty build folder, on 15 cores, with CI running on another
+clone of the same commit for the first half of it. It rebuilt the frozen design and
+the kit-update ECO at both levels from the RTL to GDS, the ECO with its spare cells
+and fill, ran ``signoff run --release`` at all four levels and every own check, and
+ended in 45 minutes 34 seconds with::
 
    make signoff: every step passed
 
-A second run of the same command from another clean clone of ``fd05485`` ended the
-same way in 28 minutes 53 seconds, with the same four verdicts and the same figures
-at every level, and CI (``.ci/run``) passed on a clean clone of the commit in 1,343 s.
-
-The frozen design is the database that ``make`` rebuilds from this commit, and the ECO
-starts from it. The RTL is that of ``79c7f34``.
+CI (``.ci/run``) passed on the clean clone of the same commit in 1,710 s. The frozen
+design is the database that ``make`` rebuilds from the commit, and it equals that of
+release 1.0 (``fd05485``): the frozen DEF, netlist and timing views came out
+byte for byte the same, and so did every frozen figure below. The RTL is that of
+``79c7f34``.
 
 Verdicts
---------
+~~~~~~~~
 
 ::
 
@@ -27,52 +30,61 @@ Verdicts
    SIGNOFF PASS rrf_top_eco: 31 passed; not applicable: lock, rebuilt, faults
 
 Each report marks the run as a release. The lock is not applicable in a clone outside
-the project's folder; ``signoff lock`` in the project passes on the same files. The
-record check compared every level's figures with runs/signoff.csv, written by the
-first clean run of the closure (b53623c), and passed.
+the project's folder; ``signoff lock`` in the project passes on the same files. At
+both ECO levels the drc check ran the kit's deck with its density rules on the
+filled GDS (``ran 590 KLayout rules, density``) and found nothing; as at any release
+of over 10,000 cells, the kit's extra rules were left out. Earlier full runs of
+both ECO levels without ``--release``, on the same layouts, ran the extra rules too
+and passed. The record check compared every level's figures with runs/signoff.csv,
+whose ECO rows those earlier runs wrote, and passed.
 
 Steps
------
+~~~~~
 
 ==========================  ======  ==========================  ======
 step                        time    step                        time
 ==========================  ======  ==========================  ======
-layout-engine               300 s   check-cases                 110 s
-layout-top                  541 s   kit, check-kit-cases        10 s
-signoff-engine              591 s   eco-changes-case            5 s
-signoff-top                 756 s   eco-engine                  205 s
-check-parasitics            40 s    eco-views                   111 s
-check-floorplan             15 s    eco-top                     195 s
-check-equivalence           25 s    eco-check                   10 s
-check-xprop                 10 s    signoff-engine-eco          646 s
-check-scan                  15 s    signoff-top-eco             756 s
-check-hold-area             26 s    check-*-eco (six)           140 s
-check-flat-timing           30 s
+layout-engine               260 s   eco-engine                  215 s
+layout-top                  461 s   eco-views                   90 s
+signoff-engine              496 s   eco-top                     215 s
+signoff-top                 846 s   eco-fill-engine             210 s
+check-parasitics            65 s    eco-fill-top                546 s
+check-floorplan             15 s    eco-check                   10 s
+check-equivalence           30 s    signoff-engine-eco          741 s
+check-xprop                 10 s    signoff-top-eco             1,061 s
+check-scan                  20 s    ``check-*-eco`` (six)       90 s
+check-hold-area             20 s    check-fill-timing           70 s
+check-flat-timing           20 s    kit, cases of the kit,      5 s each
+check-cases                 80 s    the ECO measure, the
+                                    filled extraction and the
+                                    hand-off manifest
 ==========================  ======  ==========================  ======
 
 Every step passed. Up to three ran side by side.
 
 Sign-off figures
-----------------
+~~~~~~~~~~~~~~~~
 
 Func mode, in ns. The ECO levels are timed on the updated kit with the raised
-capacitance.
+capacitance, without their fill, as sign-off extracts the database.
 
 ================  ===========  ==========  ===========  ==========  ========  ========
 level             setup slow   hold fast   setup fast   hold slow   IR drop   power
 ================  ===========  ==========  ===========  ==========  ========  ========
 rrf_engine        +0.347       +0.081      +3.131       +0.267      0.111%    44.3 mW
 rrf_top           +0.502       +0.069      +1.816       +0.307      0.196%    212.1 mW
-rrf_engine_eco    +0.099       +0.093      +3.170       +0.286      0.163%    45.5 mW
-rrf_top_eco       +0.444       +0.131      +1.796       +0.414      0.196%    217.2 mW
+rrf_engine_eco    +0.097       +0.068      +3.170       +0.219      0.163%    45.4 mW
+rrf_top_eco       +0.437       +0.103      +1.795       +0.353      0.202%    217.2 mW
 ================  ===========  ==========  ===========  ==========  ========  ========
 
-The top ECO's worst hold is +0.084 ns, in shift mode at the fast corner. DRC and LVS
+The top ECO's worst hold is +0.086 ns, in shift mode at the fast corner. DRC and LVS
 are clean and the router reports no violation at every level. The partition has
-29,541 synthesized cells (565,209 um² placed, 65.2% of its core) and the top 17,126
-(429,156 um²). The ECO's ``frozen`` check kept ports, pins, pin order and outline,
-and counted at the partition 13,659 cells resized, 9,909 moved and 52 added, at the
-top 8,472, 6,023 and 127.
+29,541 synthesized cells (565,209 um² placed, 65.1% of its core after placement) and
+the top 17,126 (429,156 um²). With the spare groups the ECO's cell area is
+610,812 um² in the partition and 454,578 um² at the top. The ECO's ``frozen`` check
+kept ports, pins, pin order and outline, and counted at the partition 13,660 cells
+resized, 9,909 moved and 726 added (672 of them spares), at the top 8,473, 6,024 and
+642 (512 spares).
 
 The flow's own final report agrees with sign-off on the frozen levels:
 
@@ -90,44 +102,63 @@ rrf_top     fast    hold    +0.066  +0.069      -0.003
 ==========  ======  ======  ======  ==========  ======
 
 Own checks
-----------
+~~~~~~~~~~
 
 =============================  =================================  =================================
 check                          frozen design                      ECO
 =============================  =================================  =================================
-flat setup, slow               +0.371 ns                          +0.099 ns
-flat hold, fast                +0.056 ns                          +0.020 ns
-insertion, slow                2.755 ns, 1.526 ns in a partition  2.902 ns, 1.626 ns in a partition
-register skew, slow            0.277 ns                           0.395 ns
-SRAM clock leads, slow         0.710 to 0.787 ns                  0.725 to 0.794 ns
-hold cells, share of area      0.134% (partition 0.013%,          0.224% (partition 0.083%,
-                               top 0.769%)                        top 0.981%)
+flat setup, slow               +0.371 ns                          +0.097 ns
+flat hold, fast                +0.056 ns                          +0.024 ns
+flat with the fill, grounded   —                                  setup +0.027 ns, hold +0.015 ns
+insertion, slow                2.755 ns, 1.526 ns in a partition  2.900 ns, 1.624 ns in a partition
+register skew, slow            0.277 ns                           0.386 ns
+SRAM clock leads, slow         0.710 to 0.787 ns                  0.704 to 0.766 ns (0.717 to
+                                                                  0.782 ns with the fill)
+hold cells, share of area      0.134% (partition 0.013%,          0.220% (partition 0.082%,
+                               top 0.769%)                        top 0.966%)
 utilization after placement    65.1% partition, 67.0% top         unchanged placement
 channels between partitions    39.84 um                           unchanged
 equivalence with the RTL       both levels proved                 both levels proved
 scan flush                     20 chains                          20 chains
 four-state after reset         no unknown control output          no unknown control output
-cells kept by the ECO          —                                  99.86% partition, 99.92% top
+cells kept by the ECO          —                                  99.85% partition, 99.92% top
 banned instances               —                                  none
+spare cells                    —                                  1.51% partition, 1.54% top
+density after fill             —                                  every layer within the kit's
+                                                                  limits at both levels
 =============================  =================================  =================================
 
-Each own check also ran on its bad input (``check-cases``, ``check-kit-cases``,
-``eco-changes-case``) and failed for the reason it names, for example::
+Each own check also ran on its bad input and failed for the reason it names, for
+example::
 
    PASS case flat_timing_slow_sram_clock: FAIL sram_lead/u_engine0/u_hit_store.u_memory.u_macro/slow/func: 0.469 ns over the 71 registers at its pins
-   PASS case abstract_antennas_wrong_gate: Error: abstract_antennas.tcl, 11 abstract antenna figures: 1 differ from the layout
    PASS case eco_changes: FAIL eco_changes case: 75.00% of the other standard cells kept, under 90%
+   PASS case fill_extract_no_routing_layer: Error: fill_extract.tcl, 63 tests/cases/fill_extract_no_routing_layer.txt:2: Metal9 is no routing layer
+   PASS case handoff_missing_view: hand-off view missing or empty: build/signoff/checks/handoff_case/frozen/rrf_engine/rrf_engine_typ.spef
 
 Hand-off
---------
+~~~~~~~~
 
-``make handoff`` ran afterwards in the same clone, on these databases, and wrote the
-views of all four levels with their manifests to ``build/handoff``.
+``make handoff`` ran afterwards in the same clone, in 54 s, and wrote the views of
+all four levels with their manifests to ``build/handoff``. Every SPEF of the hand-off
+equals sign-off's own file of the run apart from the date line, and the ECO's GDS
+files are the filled ones that sign-off checked.
 
 Not checked
+~~~~~~~~~~~
+
+The fill is in the GDS alone, so sign-off's timing has no fill. The project's
+measure takes it as grounded metal (runs/fill_timing.rst). The partition's hold at
+the fast corner, +0.068 ns at an SRAM input, is the thinnest sign-off figure of the
+ECO, and the flat hold with the fill, +0.015 ns, the thinnest own figure.
+
+Release 1.0
 -----------
 
-Density is not checked by the DRC runs. The ECO's flat hold at the fast corner is
-+0.020 ns, the thinnest figure of the release. The partition's mutant run leaves four
-survivors, which runs/partition_mutants.rst argues unobservable at the ports after
-this run; no test kills them.
+Release 1.0 was commit ``fd05485``. Two runs of ``make signoff
+SIGNOFF_FLAGS=--release``, each from a clean clone of it, passed at all four levels
+with the same figures, in 33 minutes 38 seconds and 28 minutes 53 seconds, and CI
+passed on a clean clone of it in 1,343 s. Its frozen figures are those above. Its
+ECO had no spare cells or fill and its DRC no density rules: setup +0.099 and hold
++0.093 ns at the partition, +0.444 and +0.084 ns at the top, flat hold +0.020 ns,
+SRAM leads 0.725 to 0.794 ns.

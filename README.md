@@ -7,37 +7,41 @@ returns one identified result an event, in event order. It is implemented in IHP
 SG13G2 at 160 MHz as two levels: the partition `rrf_engine`, hardened once and placed
 four times, under the top `rrf_top`, with 26 SRAMs of 256x32 in all. A kit-update ECO
 then brings both levels onto the updated standard-cell kit (no x1 inverter, buffer,
-NAND2 or NOR2, no delay cell, Metal1 to Metal5 capacitance raised 12%).
+NAND2 or NOR2, no delay cell, Metal1 to Metal5 capacitance raised 12%), with spare
+cells for later metal-only fixes and metal and active fill that meets the kit's
+density rules.
 
 ![rrf_top, frozen design, merged GDS from make signoff of commit fd05485, signal metals](doc/layout.png)
 
-**Status: release 1.0 at commit `fd05485`.** One `make signoff` from a clean clone of
-that commit, with an empty build folder, rebuilt the frozen design and the ECO at
-both levels to GDS and gave `SIGNOFF PASS` at all four levels (`rrf_engine`,
-`rrf_top`, `rrf_engine_eco`, `rrf_top_eco`, each a full `signoff run --release`), with
-every own check passing (runs/release_signoff.rst, doc/release_notes.rst). A second
-`make signoff SIGNOFF_FLAGS=--release` from another clean clone of the same commit passed again
-with the same figures, and CI passed on it in 22 minutes.
+**Status: release 1.1 at commit `d78f136`.** One `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of that commit, with an empty build
+folder, rebuilt the frozen design and the ECO at both levels to GDS, the ECO with its
+spare cells and fill, and gave `SIGNOFF PASS` at all four levels (`rrf_engine`,
+`rrf_top`, `rrf_engine_eco`, `rrf_top_eco`, each a full `signoff run --release`,
+the ECO levels with the kit's density rules), with every own check passing
+(runs/release_signoff.rst, doc/release_notes.rst). Release 1.0 is commit `fd05485`.
 
-**Frozen design** at commit `fd05485`: the ECO starts from the databases that `make`
-rebuilds from it (runs/release_signoff.rst). The RTL is frozen at `79c7f34`
-(runs/rtl_freeze.rst); the outline that 62% utilization gives from it is the
-partition's 1,486.08 x 840.42 um (1.249 mm²) and the die's 3,012.00 x 2,018.52 um
-(6.080 mm², 1.49:1).
+**Frozen design**: the ECO starts from the databases that `make` rebuilds from the
+release commit, which are those of release 1.0 (runs/release_signoff.rst). The RTL is
+frozen at `79c7f34` (runs/rtl_freeze.rst); the outline that 62% utilization gives
+from it is the partition's 1,486.08 x 840.42 um (1.249 mm²) and the die's 3,012.00 x
+2,018.52 um (6.080 mm², 1.49:1).
 
 ## Targets and measured results
 
-All figures are from the first `make signoff` run of a clean clone of commit
-`fd05485` (runs/release_signoff.rst; the second gave the same): sign-off figures from its `signoff run
---release` at each level, the others from the own checks of the same run. Setup and
-clocks are at the slow corner, hold at the fast one. The ECO is timed on the updated
-kit, with the raised capacitance.
+All figures are from the `make signoff SIGNOFF_FLAGS=--release` run of a clean clone
+of commit `d78f136` (runs/release_signoff.rst): sign-off figures from its
+`signoff run --release` at each level, the others from the own checks of the same
+run. Setup and clocks are at the slow corner, hold at the fast one. The ECO is timed
+on the updated kit, with the raised capacitance, and, as sign-off extracts it,
+without its fill; the fill's bound is a row of its own.
 
 | target | limit | frozen design | after the ECO |
 |---|---|---|---|
-| core clock, partition | 160 MHz (6.25 ns) | setup +0.347 ns, hold +0.081 ns | setup +0.099 ns, hold +0.093 ns |
-| core clock, top | 160 MHz (6.25 ns) | setup +0.502 ns, hold +0.069 ns | setup +0.444 ns, hold +0.084 ns (shift mode) |
-| flat timing, whole block | no negative slack | setup +0.371 ns, hold +0.056 ns | setup +0.099 ns, hold +0.020 ns |
+| core clock, partition | 160 MHz (6.25 ns) | setup +0.347 ns, hold +0.081 ns | setup +0.097 ns, hold +0.068 ns |
+| core clock, top | 160 MHz (6.25 ns) | setup +0.502 ns, hold +0.069 ns | setup +0.437 ns, hold +0.086 ns (shift mode) |
+| flat timing, whole block | no negative slack | setup +0.371 ns, hold +0.056 ns | setup +0.097 ns, hold +0.024 ns |
+| flat timing with the fill, grounded | no negative slack | — | setup +0.027 ns, hold +0.015 ns |
 | transition on data nets | 0.625 ns | no pin over, every corner and mode | no pin over, every corner and mode |
 | workload throughput | at most 400 cycles a 40-hit event | 369 (bench) | same RTL |
 | die | 3:2, at most 7 mm² | 3,012.00 x 2,018.52 um, 6.080 mm², 1.49:1 | unchanged |
@@ -46,13 +50,15 @@ kit, with the raised capacitance.
 | channels between partitions | at most 40 um | 39.84 um | unchanged |
 | partition cells | estimate 26,500, ceiling 53,000 | 29,541 (synthesis) | same netlist, swapped |
 | top cells | estimate 22,000, ceiling 44,000 | 17,126 (synthesis) | same netlist, swapped |
-| insertion delay | 5.1 ns from the clock pin, 3.0 ns in a partition | 2.755 ns, 1.526 ns | 2.902 ns, 1.626 ns |
-| register skew, whole block | 0.7 ns | 0.277 ns | 0.395 ns |
-| SRAM clock lead | 0.7 to 0.8 ns | 0.710 to 0.787 ns, all 26 SRAMs | 0.725 to 0.794 ns, all 26 SRAMs |
-| hold cells | under 2% of cell area | 0.134% of the block (partition 0.013%, top 0.769%) | 0.224% of the block (partition 0.083%, top 0.981%) |
-| static IR drop | 1% a level | 0.111% (partition), 0.196% (top) | 0.163% (partition), 0.196% (top) |
-| DRC, LVS | clean | clean at both levels | clean at both levels |
-| cells kept by the ECO | 90% of those with no banned master | — | 99.86% (partition), 99.92% (top) |
+| insertion delay | 5.1 ns from the clock pin, 3.0 ns in a partition | 2.755 ns, 1.526 ns | 2.900 ns, 1.624 ns |
+| register skew, whole block | 0.7 ns | 0.277 ns | 0.386 ns |
+| SRAM clock lead | 0.7 to 0.8 ns | 0.710 to 0.787 ns, all 26 SRAMs | 0.704 to 0.766 ns, all 26 SRAMs (0.717 to 0.782 ns with the fill) |
+| hold cells | under 2% of cell area | 0.134% of the block (partition 0.013%, top 0.769%) | 0.220% of the block (partition 0.082%, top 0.966%) |
+| static IR drop | 1% a level | 0.111% (partition), 0.196% (top) | 0.163% (partition), 0.202% (top) |
+| DRC, LVS | clean | clean at both levels | clean at both levels, density rules included |
+| density after fill | the kit's limits, every layer | not checked (no fill) | met at both levels; thinnest Metal2 35.9% (limit 35%), partition TopMetal2 26.7% (limit 25%) |
+| spare cells | 1 to 2% of cell area, every register and SRAM pin within reach | — | 1.51% (partition, 42 groups), 1.54% (top, 32 groups); farthest pin 185 and 238 um, reach 319 and 259 um |
+| cells kept by the ECO | 90% of those with no banned master | — | 99.85% (partition), 99.92% (top), spares apart |
 | banned instances after the ECO | none | — | none at either level |
 | coverage | 90% lines and branches | top 99.6% and 98.9%, partition 99.4% and 98.6% | same RTL |
 | mutants | 85% of all, 70% of control | top 93.3% and 85.0%, partition 93.3% and 90.0% | same RTL |
@@ -68,23 +74,28 @@ size (frozen), the bench (twelve runs at both levels, RTL and gate level), cover
 and mutants, scan insertion and stitching, clock trees with the SRAM clock lead,
 routing, the flow's parasitics as sign-off extracts them, the transition limit, the
 partition's antenna figures, GDS of both levels with the partition merged, the kit
-update and the ECO at both levels, hand-off views of both designs (`make handoff`),
-full sign-off of all four levels, and the project's own checks (equivalence of the
-routed levels with the RTL, four-state, scan flush, hold area, flat timing and clock
-figures, floorplan, the abstract's antenna figures, the kit update's and the ECO
-measure's bad inputs), each seen to fail on its bad input. CI routes both levels,
-runs the ECO on them and runs the routed sign-off subset at all four levels and the
-own checks.
+update and the ECO at both levels with spare cells (runs/spares.rst) and fill
+(runs/fill.rst), the kit's density rules at both ECO levels, hand-off views of both
+designs (`make handoff`), full sign-off of all four levels, and the project's own
+checks (equivalence of the routed levels with the RTL, four-state, scan flush, hold
+area, flat timing and clock figures, flat timing with the fill, floorplan, the
+abstract's antenna figures, the kit update's, the ECO measure's, the filled
+extraction's and the hand-off manifest's bad inputs), each seen to fail on its bad
+input. The stricter antenna deck found no marker on the 1.1 layouts of either ECO
+level (runs/partition_antennas.rst). CI routes both levels, runs the ECO with its
+spare cells on them and runs the routed sign-off subset at all four levels and the
+own checks; it does not fill.
 
 Open or not checked:
 
-- the DRC runs do not check density; the block has no fill beyond filler cells, and
-  integration adds it (doc/integration.rst);
-- the stricter antenna deck for the partitions' abstract edges found no marker in the
-  top's merged GDS, with or without diodes beside the partition pins, but it ran on
-  the layouts of the antenna change (runs/partition_antennas.rst), not again on the
-  release layouts; the partition's abstract now gives each pin its gate and
-  diffusion area, which the top's antenna repair and sign-off's antenna check read;
+- sign-off times the ECO without its fill; the project's own measure takes the fill
+  as grounded metal, an upper bound of its load, and does not model coupling
+  through floating fill (runs/fill_timing.rst); the frozen design's GDS has no fill;
+- the spare stage's supply and reach checks were seen to fail only on altered copies
+  of the stage, with no case in `tests/cases` (runs/spares.rst);
+- the lower SRAM lead aim that keeps the leads inside their window with the fill
+  costs the partition hold at its SRAM inputs: +0.068 ns at the fast corner, against
+  +0.093 ns in release 1.0;
 - nine surviving mutants (five at the top, four in the partition's own draw) are
   argued unobservable at the ports in doc/verification.rst, from the RTL and in part
   from a monitor's counts outside the bench, and have no killing test;
@@ -118,7 +129,8 @@ lists the other targets: `make ci-route` takes both levels through detailed rout
 placed levels, the `check-*` targets run the project's own checks (with
 `CHECK_STAGE=routed` on the routed layouts, and `check-*-eco` on the ECO's), `make
 kit` writes the updated kit to `build/kit`, `make eco` runs the ECO on the routed
-frozen levels, `make handoff` writes every level's views to `build/handoff`, and `make
+frozen levels and fills its GDS (`make eco-fill-engine eco-fill-top` for the fill
+alone, `make check-fill-timing CHECK_STAGE=routed` for its timing), `make handoff` writes every level's views to `build/handoff`, and `make
 signoff` rebuilds the frozen design and the ECO to GDS and runs `signoff run` at all
 four levels and every own check (about an hour on 15 cores; `SIGNOFF_FLAGS=--release`
 for a release). `make model` runs the protocol models (needs the `rumur` package),
