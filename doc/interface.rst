@@ -114,6 +114,58 @@ arrived. The track number returns in the result, so that a missing or extra seed
 upstream shows there as a shift of track numbers. Events receive a 16-bit sequence
 number in storage order, starting at 0 after ``rst_n`` and wrapping.
 
+Pairing check (revision 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 2 of the block (``ID`` 0x52524602, the metal-only ECO of release 1.2) adds
+two read-only bits to ``STATUS`` that let software check the pairing at a stop.
+Revision 1 (``ID`` 0x52524601, releases 1.0 and 1.1) reads both bits as 0.
+
+- Bit 1 ``seed_stored`` is 1 while a stored seed has not yet left with its event.
+- Bit 2 ``event_waiting`` is 1 while a stored event has no stored seed.
+
+A seed counts from the cycle in which the seed buffer has written it, a few ``clk``
+cycles after its last beat is accepted, until its event is dispatched to an engine.
+After a dispatch the seed buffer fetches the next seed's words from its memory for
+about five cycles; that seed counts as stored during the fetch, so that neither bit
+changes between one dispatch and the next head. An event counts from the cycle in
+which its descriptor is stored until it is dispatched. The bits show the net
+difference of the two counts: with events and seeds both stored, ``seed_stored``
+is 1 and ``event_waiting`` is 0, and the two are paired as engines come free.
+
+The check at a stop:
+
+1. Hold both sources at one event boundary: each stops after the last beat of an
+   event's packet, and software waits until that beat has been accepted.
+   ``CONTROL.run`` stays 1.
+2. Poll ``STATUS``. Once ``idle`` is 1, ``seed_stored`` 1 means an extra seed: a
+   seed is stored with no event to take it. ``event_waiting`` held at 1 once the
+   engines are done, that is once results sent in ``COUNTS`` no longer changes
+   (``idle`` stays 0, since the waiting event is still stored), means a missing
+   seed. Both 0 with ``idle`` 1 is a stop with equal counts.
+3. Only then clear ``CONTROL.run``.
+
+Clearing ``run`` before the sources are held discards every packet that starts later
+on either stream (see Run control). If the two streams are not at the same event
+when ``run`` is cleared, the discarded packets differ in number on the two streams,
+so the check reports a slip that upstream did not make, and after a restart the
+later events pair with the wrong seeds until ``rst_n``.
+
+The bits show only the net difference at the stop. Two slips that cancel, such as
+a lost hit packet at one event and a lost seed at a later one, leave both bits 0
+while the events between them were paired with the wrong seeds. The track numbers
+in the results remain the check for mispaired events.
+
+Both bits are 0 after ``rst_n``, which drops every stored seed and event.
+``presetn`` alone leaves them as they are. Both bits are sampled in the one ``clk``
+cycle in which the core answers the read, and change together at one clock edge
+(a dispatch clears ``seed_stored`` and ``event_waiting`` together, or neither), so
+a read never shows half of a change. A dispatch in the sampling cycle or later is
+not seen: the read returns the value before it. A dispatch in an earlier cycle is
+seen. A seed whose last beat is accepted in the sampling cycle or in the few
+cycles before it, while the seed buffer has not yet written it, is not yet
+counted: the read returns the value before the seed.
+
 Run control
 ~~~~~~~~~~~
 
@@ -261,9 +313,10 @@ read as zero, ignore writes and complete without PSLVERR.
 =========  ===============  ====  ========  ================================================
 address    name             type  reset     fields
 =========  ===============  ====  ========  ================================================
-0x000      ID               RO    52524601  fixed
+0x000      ID               RO    see       52524601 (revision 1), 52524602 (revision 2)
 0x004      CONTROL          RW    0         bit 0 run
-0x008      STATUS           RO    0         bit 0 idle: no event stored, in an engine or waiting to leave
+0x008      STATUS           RO    0         bit 0 idle: no event stored, in an engine or waiting to leave;
+                                          revision 2: bit 1 seed_stored, bit 2 event_waiting (Pairing check)
 0x00C      BRIDGE_STATUS    see   0         bit 0 core reset seen (W1C), bit 1 core in reset (RO)
 0x010      COUNTS           RO    0         bits 15:0 events stored, bits 31:16 results sent
 0x014      MIN_HITS         RW    4         bits 7:0
