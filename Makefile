@@ -7,6 +7,7 @@ include tools/flow.mk
 include tools/checks.mk
 include model/model.mk
 include eco/kit.mk
+include eco/pairing_status.mk
 include tools/eco.mk
 include tools/handoff.mk
 
