@@ -1,0 +1,60 @@
+METAL_ECO_PATCH ?= eco/pairing_status_gates.tcl
+METAL_ECO_SYNTH := $(METAL_ECO_DIR)/synthesis
+METAL_ECO_DEF := $(METAL_ECO_DIR)/final.def
+METAL_ECO_GDS := $(METAL_ECO_DIR)/final.gds
+METAL_ECO_ENV = FLOW_LEVEL=rrf_top FLOW_BUILD=$(TOP_DIR) FLOW_ENGINE_VIEWS=$(ENGINE_ECO_VIEWS) ECO_KIT=$(KIT_DIR) \
+	FLOW_OPENROAD=$(OPENROAD) METAL_ECO_START=$(TOP_ECO_DIR)/final.odb
+
+.PHONY: metal-eco metal-eco-synth metal-eco-layout metal-eco-case
+
+$(METAL_ECO_RTL) $(METAL_ECO_SRC)/tb/rrf_top_tb.sv: $(METAL_ECO_SRC)/patched
+	@test -f $@
+
+# synthesis of the patched RTL as the frozen top's, then the kit-update ECO's swaps
+$(METAL_ECO_SYNTH)/synth.hash: $(METAL_ECO_RTL) $(TOP_SDC) tools/synth.tcl FORCE
+	$(content_stamp)
+$(METAL_ECO_SYNTH)/synth.v: $(METAL_ECO_SYNTH)/synth.hash
+	SYNTH_TOP=rrf_top SYNTH_OUT=$(METAL_ECO_SYNTH) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_BLACKBOX=rrf_engine \
+	SYNTH_RESETS="rst_n presetn" SYNTH_SDC=constraints/rrf_top_func.sdc SYNTH_RTL="$(METAL_ECO_RTL)" \
+	$(GATESYN) tools/synth.tcl $(call logged,$(METAL_ECO_SYNTH)/synth.log)
+$(METAL_ECO_DIR)/synth.v: $(METAL_ECO_SYNTH)/synth.v flow/metal_eco_synth.tcl flow/eco_kit.tcl $(KIT_FILES)
+	ECO_KIT=$(KIT_DIR) METAL_ECO_SYNTH_IN=$< METAL_ECO_SYNTH_OUT=$@ \
+	$(OPENROAD) -no_init -exit flow/metal_eco_synth.tcl $(call logged,$(METAL_ECO_DIR)/synth_swap.log)
+
+# the patch on the kit-update ECO's final layout, before its fill
+$(METAL_ECO_DIR)/metal_eco.hash: $(TOP_ECO_DIR)/final.odb flow/metal_eco.tcl $(METAL_ECO_PATCH) $(ECO_COMMON) \
+		constraints/rrf_top_func.sdc constraints/rrf_top_ports.sdc $(ENGINE_ECO_LEF) $(ENGINE_ECO_LIBS) FORCE
+	$(content_stamp)
+$(METAL_ECO_DIR)/final.odb: $(METAL_ECO_DIR)/metal_eco.hash
+	$(METAL_ECO_ENV) ECO_OUT=$(METAL_ECO_DIR) METAL_ECO_PATCH=$(METAL_ECO_PATCH) \
+	$(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/metal_eco.tcl $(call logged,$(METAL_ECO_DIR)/metal_eco.log)
+$(METAL_ECO_DEF) $(METAL_ECO_DIR)/final.v $(METAL_ECO_DIR)/final_own.gds: $(METAL_ECO_DIR)/final.odb
+	@test -f $@
+
+# the filled partition as released, and the top's metal fill redone around the new wires
+$(METAL_ECO_DIR)/merged.gds: $(METAL_ECO_DIR)/final_own.gds $(ENGINE_ECO_GDS) flow/merge_gds.py
+	python3 flow/merge_gds.py $(METAL_ECO_DIR)/final_own.gds $(ENGINE_ECO_GDS) $@ $(call logged,$(METAL_ECO_DIR)/merge.log)
+$(METAL_ECO_DIR)/fill.hash: $(METAL_ECO_DIR)/merged.gds $(ENGINE_ECO_GDS) $(METAL_ECO_DEF) flow/fill.py FORCE
+	$(content_stamp)
+$(METAL_ECO_GDS): $(METAL_ECO_DIR)/fill.hash
+	python3 flow/fill.py --level rrf_top --gds $(METAL_ECO_DIR)/merged.gds --def $(METAL_ECO_DEF) \
+		--partition $(ENGINE_ECO_GDS) --lef $(SRAM_LEF) --out $@ --summary $(METAL_ECO_DIR)/fill_summary.txt \
+		--shapes $(METAL_ECO_DIR)/fill_shapes.gds $(call logged,$(METAL_ECO_DIR)/fill.log)
+$(METAL_ECO_DIR)/fill_shapes.gds: $(METAL_ECO_GDS)
+	@test -f $@
+
+metal-eco-synth: $(METAL_ECO_DIR)/synth.v
+metal-eco-layout: $(METAL_ECO_DEF) $(METAL_ECO_DIR)/final_own.gds
+metal-eco: metal-eco-synth metal-eco-layout $(METAL_ECO_GDS)
+
+# a patch that moves one pin more than the change takes over, where the stage must
+# stop before routing
+metal-eco-case: $(TOP_ECO_DIR)/final.odb flow/metal_eco.tcl tests/cases/metal_eco_one_pin_more.tcl
+	@mkdir -p $(METAL_ECO_DIR)/case
+	@if $(METAL_ECO_ENV) ECO_OUT=$(METAL_ECO_DIR)/case METAL_ECO_PATCH=tests/cases/metal_eco_one_pin_more.tcl \
+			METAL_ECO_CHECK_ONLY=1 $(LAYPNR) -threads 1 -exit flow/metal_eco.tcl > $(METAL_ECO_DIR)/case/case.log 2>&1; then \
+		echo "FAIL case metal_eco_one_pin_more: the stage passed"; exit 1; \
+	fi; \
+	grep -m 1 'response_read_data\[3\].*changed its net' $(METAL_ECO_DIR)/case/case.log \
+		| sed 's/^FAIL metal eco: /PASS case metal_eco_one_pin_more: /' | grep . \
+		|| { echo "FAIL case metal_eco_one_pin_more: no change of bit 3's D pin in $(METAL_ECO_DIR)/case/case.log"; exit 1; }
