@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/eco_kit.tcl
+source flow/spare_checks.tcl
 
 set corners {slow fast}
 set out $::env(ECO_OUT)
@@ -12,7 +13,6 @@ set dbu [$block getDbUnitsPerMicron]
 set log [open $reports/spares.rpt w]
 
 # one group
-set spare_prefix spare_
 set spare_mix {
     sg13g2_nand2_2 2
     sg13g2_nor2_2 2
@@ -33,11 +33,6 @@ set high_pins {sg13g2_dfrbp_1/RESET_B}
 proc master_area {master} {
     global dbu
     expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}
-}
-
-proc box_center {box} {
-    global dbu
-    list [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}] [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]
 }
 
 # tie values and tie cells
@@ -300,7 +295,7 @@ proc group_targets {sites count} {
 # count and reach, with room for the spread of a group's own cells
 set spare_share 0.015
 set spare_share_limit 0.02
-set spare_reach [dict get {rrf_engine 319.0 rrf_top 259.0} $level]
+set spare_reach [dict get $spare_reaches $level]
 set spare_spread 30.0
 set count [expr {int(ceil($spare_share * $cell_area / $group_area))}]
 while 1 {
@@ -447,73 +442,20 @@ filler_placement $fill_cells
 global_connect
 
 # supplies
-set supplies 0
-foreach name $spares {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set kind [$iterm getSigType]
-        if {$kind ni {POWER GROUND}} continue
-        set wanted [dict get {POWER VDD GROUND VSS} $kind]
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getName] ne $wanted} {
-            error "spares: $name/[[$iterm getMTerm] getName] is not on $wanted"
-        }
-        incr supplies
-    }
-}
-puts $log "spares: $supplies supply pins, each on VDD or VSS"
+check_spare_supplies $block $spares $log
 
-# reach from each register and SRAM pin to the farthest cell of its nearest group,
-# which is the largest of the pin's distances to the group's span along the two
-# diagonals
-set spans {}
+# spread of each group around its target
 set spread 0.0
 foreach members $groups target $targets {
-    set us {}
-    set vs {}
     foreach name $members {
         lassign [box_center [[$block findInst $name] getBBox]] x y
-        lappend us [expr {$x + $y}]
-        lappend vs [expr {$x - $y}]
         set spread [expr {max($spread, abs($x - [lindex $target 0]) + abs($y - [lindex $target 1]))}]
     }
-    lappend spans [list [tcl::mathfunc::min {*}$us] [tcl::mathfunc::max {*}$us] \
-        [tcl::mathfunc::min {*}$vs] [tcl::mathfunc::max {*}$vs]]
 }
 puts $log [format "spares: every cell within %.1f um of its group's target" $spread]
-set pins {}
-foreach inst [concat $registers $srams] {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] ni {POWER GROUND}} {
-            lappend pins [list "[$inst getName]/[[$iterm getMTerm] getName]" {*}[box_center [$iterm getBBox]]]
-        }
-    }
-}
-set farthest {}
-foreach pin $pins {
-    lassign $pin name x y
-    set u [expr {$x + $y}]
-    set v [expr {$x - $y}]
-    set nearest {}
-    set number 1
-    foreach span $spans {
-        lassign $span u_low u_high v_low v_high
-        set distance [expr {max($u_high - $u, $u - $u_low, $v_high - $v, $v - $v_low)}]
-        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-            set nearest [list $distance $number]
-        }
-        incr number
-    }
-    if {$farthest eq "" || [lindex $nearest 0] > [lindex $farthest 0]} {
-        set farthest [list {*}$nearest $name]
-    }
-}
-lassign $farthest distance number name
-puts $log [format "spares: %d register and SRAM pins, the farthest %s at %.1f um from group %02d (reach %.0f um)" \
-    [llength $pins] $name $distance $number $spare_reach]
-if {$distance > $spare_reach} {
-    close $log
-    error "spares: $name lies [format %.1f $distance] um from its nearest group, past the reach of $spare_reach um"
-}
+
+# reach
+check_spare_reach $block $groups [concat $registers $srams] $spare_reach $log
 
 # final timing and reports
 load_parasitics $out/parasitics $corners $kit/lef/sg13g2_stdcell.lef $kit/lib
