@@ -17,7 +17,7 @@ WHATIF_DIR := $(FLOW_BUILD)/eco_whatif
 ECO_COMMON := flow/settings.tcl flow/eco_kit.tcl flow/eco_extract.tcl flow/rc.tcl flow/rc_layers.tcl flow/abstract_antennas.tcl $(KIT_FILES)
 
 .PHONY: eco eco-whatif eco-engine eco-views eco-top eco-check eco-changes eco-changes-case eco-fill-engine eco-fill-top \
-	check-fill-timing fill-extract-case
+	check-fill-timing fill-extract-case spare-checks-case
 
 # what the kit update costs the frozen layouts: each level and mode timed on the raised
 # capacitance, before and after every banned instance takes its replacement in place
@@ -47,7 +47,7 @@ $(3)/synth.v: $(3)/repaired.odb
 	@test -f $$@
 
 # spare cells in the whitespace of the repaired layout
-$(3)/spares.hash: $(3)/repaired.odb flow/eco_spares.tcl $(ECO_COMMON) constraints/$(1)_func.sdc \
+$(3)/spares.hash: $(3)/repaired.odb flow/eco_spares.tcl flow/spare_checks.tcl $(ECO_COMMON) constraints/$(1)_func.sdc \
 		constraints/$(1)_ports.sdc $(4) FORCE
 	$$(content_stamp)
 $(3)/final.odb: $(3)/spares.hash
@@ -225,3 +225,24 @@ fill-extract-case: $(ENGINE_ECO_DEF)
 		echo "FAIL case fill_extract_no_routing_layer: a SPEF was written"; exit 1; fi; \
 	grep -m 1 'is no routing layer' $(ECO_CHANGES)/fill_case/extract.log | sed 's/^/PASS case fill_extract_no_routing_layer: /' | grep . \
 		|| { echo "FAIL case fill_extract_no_routing_layer: no 'is no routing layer' in $(ECO_CHANGES)/fill_case/extract.log"; exit 1; }
+
+# a spare with its VDD pin on VSS, and a flop beyond the reach of every spare group,
+# where the spare stage's checks must stop, each with its own message
+SPARES_CASE := $(ECO_CHANGES)/spares_case
+spare-checks-case:
+	@rm -rf $(SPARES_CASE)
+	@mkdir -p $(SPARES_CASE)
+	@status=0; \
+	for entry in 'spares_supply_other_net:spare_01_inv_2_1/VDD is not on VDD' \
+			'spares_register_out_of_reach:u_far_q/.* past the reach of 319.0 um'; do \
+		name=$${entry%%:*}; message=$${entry#*:}; \
+		if FLOW_LEVEL=rrf_engine FLOW_BUILD=$(ENGINE_DIR) FLOW_ENGINE_VIEWS=$(ENGINE_ECO_VIEWS) SPARES_DEF=tests/cases/$$name.def \
+				timeout 120 $(OPENROAD) -no_init -threads 1 -exit checks/spares.tcl > $(SPARES_CASE)/$$name.log 2>&1; then \
+			echo "FAIL case $$name: the checks passed"; status=1; \
+		elif line=$$(grep -m 1 "^Error: spares.tcl, [0-9]* spares: $$message" $(SPARES_CASE)/$$name.log); then \
+			echo "PASS case $$name: $${line#Error: spares.tcl, * }"; \
+		else \
+			echo "FAIL case $$name: failed, but not with '$$message' (see $(SPARES_CASE)/$$name.log)"; status=1; \
+		fi; \
+	done; \
+	exit $$status
