@@ -82,6 +82,7 @@ SIGNOFF_STEPS := \
 	eco-check:eco-top:eco-check \
 	eco-changes-case:kit:eco-changes-case \
 	handoff-manifest-case::handoff-manifest-case \
+	spare-checks-case::spare-checks-case \
 	check-parasitics-eco:eco-top:check-parasitics-eco \
 	$(foreach check,$(SIGNOFF_ECO_CHECKS),$(check)-eco:check-parasitics-eco:$(check)-eco)
 
