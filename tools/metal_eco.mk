@@ -3,7 +3,8 @@ METAL_ECO_SYNTH := $(METAL_ECO_DIR)/synthesis
 METAL_ECO_DEF := $(METAL_ECO_DIR)/final.def
 METAL_ECO_GDS := $(METAL_ECO_DIR)/final.gds
 METAL_ECO_ENV = FLOW_LEVEL=rrf_top FLOW_BUILD=$(TOP_DIR) FLOW_ENGINE_VIEWS=$(ENGINE_ECO_VIEWS) ECO_KIT=$(KIT_DIR) \
-	FLOW_OPENROAD=$(OPENROAD) METAL_ECO_START=$(TOP_ECO_DIR)/final.odb
+	FLOW_OPENROAD=$(OPENROAD) METAL_ECO_START=$(TOP_ECO_DIR)/final.odb \
+	METAL_ECO_START_DEF=$(TOP_ECO_DEF)
 
 .PHONY: metal-eco metal-eco-synth metal-eco-layout metal-eco-case
 
@@ -22,7 +23,7 @@ $(METAL_ECO_DIR)/synth.v: $(METAL_ECO_SYNTH)/synth.v flow/metal_eco_synth.tcl fl
 	$(OPENROAD) -no_init -exit flow/metal_eco_synth.tcl $(call logged,$(METAL_ECO_DIR)/synth_swap.log)
 
 # the patch on the kit-update ECO's final layout, before its fill
-$(METAL_ECO_DIR)/metal_eco.hash: $(TOP_ECO_DIR)/final.odb flow/metal_eco.tcl $(METAL_ECO_PATCH) $(ECO_COMMON) \
+$(METAL_ECO_DIR)/metal_eco.hash: $(TOP_ECO_DIR)/final.odb $(TOP_ECO_DEF) flow/metal_eco.tcl $(METAL_ECO_PATCH) $(ECO_COMMON) \
 		constraints/rrf_top_func.sdc constraints/rrf_top_ports.sdc $(ENGINE_ECO_LEF) $(ENGINE_ECO_LIBS) FORCE
 	$(content_stamp)
 $(METAL_ECO_DIR)/final.odb: $(METAL_ECO_DIR)/metal_eco.hash
@@ -58,3 +59,31 @@ metal-eco-case: $(TOP_ECO_DIR)/final.odb flow/metal_eco.tcl tests/cases/metal_ec
 	grep -m 1 'response_read_data\[3\].*changed its net' $(METAL_ECO_DIR)/case/case.log \
 		| sed 's/^FAIL metal eco: /PASS case metal_eco_one_pin_more: /' | grep . \
 		|| { echo "FAIL case metal_eco_one_pin_more: no change of bit 3's D pin in $(METAL_ECO_DIR)/case/case.log"; exit 1; }
+
+# the own checks at the metal ECO level: the kit-update ECO's partition under the
+# patched top, whose equivalence is proved against the patched RTL and its synthesis
+METAL_CHECK_FILES := $(METAL_ECO_DIR)/final.v $(METAL_ECO_DEF) $(METAL_ECO_SYNTH)/synth.v $(ENGINE_ECO_DIR)/final.v \
+	$(ENGINE_ECO_DEF) $(ENGINE_ECO_LEF) $(ENGINE_ECO_LIBS) $(ENGINE_NETLIST) $(ENGINE_ROUTED_DEF) $(TOP_ROUTED_DEF) \
+	$(ENGINE_LEF) $(ENGINE_LIBS) $(METAL_ECO_RTL)
+METAL_CHECK_VARS = CHECK_STAGE=routed CHECK_BUILD=$(CHECK_BUILD)/metal_eco \
+	CHECK_ENGINE_NETLIST=$(ENGINE_ECO_DIR)/final.v CHECK_TOP_NETLIST=$(METAL_ECO_DIR)/final.v \
+	CHECK_ENGINE_DEF=$(ENGINE_ECO_DEF) CHECK_TOP_DEF=$(METAL_ECO_DEF) \
+	CHECK_ENGINE_STAGES=$(ENGINE_DIR)/stages CHECK_TOP_STAGES=$(METAL_ECO_SYNTH)/stages \
+	CHECK_ENGINE_CHAINS=$(ENGINE_DIR)/scan_chains.txt CHECK_TOP_CHAINS=$(TOP_DIR)/scan_chains.txt \
+	TOP_NETLIST=$(METAL_ECO_SYNTH)/synth.v TOP_RTL="$(METAL_ECO_RTL)" \
+	ENGINE_LEF=$(ENGINE_ECO_LEF) ENGINE_LIBS="$(ENGINE_ECO_LIBS)" \
+	CHECK_ENV="FLOW_ENGINE_VIEWS=$(ENGINE_ECO_VIEWS) EXTRACT_KIT=$(KIT_DIR)"
+METAL_CHECKS := check-parasitics check-equivalence check-xprop check-scan check-hold-area check-flat-timing
+
+.PHONY: $(addsuffix -metal,$(METAL_CHECKS)) check-fill-timing-metal
+
+$(addsuffix -metal,$(METAL_CHECKS)): %-metal: $(METAL_CHECK_FILES)
+	$(MAKE) --no-print-directory $(foreach file,$(METAL_CHECK_FILES),-o $(file)) $* $(METAL_CHECK_VARS)
+
+# flat timing with the fill of both levels as grounded shapes
+$(eval $(call fill_parasitics,rrf_top,$(METAL_ECO_DIR),$(TOP_DIR),$(ENGINE_ECO_LEF)))
+METAL_FILL_PARASITICS := $(ENGINE_ECO_DIR)/fill_parasitics/slow.spef $(METAL_ECO_DIR)/fill_parasitics/slow.spef
+check-fill-timing-metal: $(METAL_CHECK_FILES) $(METAL_FILL_PARASITICS)
+	$(MAKE) --no-print-directory $(foreach file,$(METAL_CHECK_FILES) $(METAL_FILL_PARASITICS),-o $(file)) check-flat-timing \
+		$(filter-out CHECK_BUILD=%,$(METAL_CHECK_VARS)) CHECK_BUILD=$(CHECK_BUILD)/metal_eco_fill \
+		CHECK_ENGINE_PARASITICS=$(ENGINE_ECO_DIR)/fill_parasitics CHECK_TOP_PARASITICS=$(METAL_ECO_DIR)/fill_parasitics
