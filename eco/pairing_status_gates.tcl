@@ -6,7 +6,10 @@
 #
 # seed_stored = read_claimed | read_start, and event_waiting = pending & !seed_stored.
 # The response register of bit b loads cap ? read_data[b] : q, where cap is
-# access_valid & access_done. even_word is address[9:2] == 0 & !address[0], so it
+# access_valid & access_done; each group takes cap from the buffered copy beside it,
+# so that the root of the capture enable takes no new load. Bit 1's register is on
+# the longest capture path, so its new D is two fast gates (D | set) in place of a
+# mux. even_word is address[9:2] == 0 & !address[0], so it
 # selects ID (address[1] low) and STATUS (address[1] high).
 set claimed {u_seed_buffer.read_claimed$_DFFE_PP0P_}
 set address {u_apb_bridge.request_address[%d]$_DFFE_PP_}
@@ -38,19 +41,23 @@ set patch_gates [list \
     bit1_n_far [format $address 1] sg13g2_buf_4 \
         {A {new bit1_n}} \
     bit0_keep [format $response 0] sg13g2_nand2_2 \
-        {A {net u_config_cdc._0011_} B {new identifier}} \
+        {A {net net6913} B {new identifier}} \
     bit0_d [format $response 0] sg13g2_mux2_2 \
         [list S {new bit0_keep} A0 {tie low} A1 [list d [format $response 0]]] \
-    bit1_set [format $response 1] sg13g2_nor2_2 \
-        {A {net u_config_cdc._0139_} B {new bit1_n_far}} \
-    bit1_d [format $response 1] sg13g2_mux2_2 \
-        [list S {new bit1_set} A0 [list d [format $response 1]] A1 {tie high}] \
+    bit1_far [format $response 1] sg13g2_inv_4 \
+        {A {new bit1_n_far}} \
+    bit1_keep [format $response 1] sg13g2_nand2_2 \
+        {A {net net4474} B {new bit1_far}} \
+    bit1_old_n [format $response 1] sg13g2_inv_2 \
+        [list A [list d [format $response 1]]] \
+    bit1_d [format $response 1] sg13g2_nand2_2 \
+        {A {new bit1_old_n} B {new bit1_keep}} \
     status_n [format $response 2] sg13g2_nand2_2 \
         [list A {new even_word} B [list q [format $address 1]]] \
     bit2 [format $response 2] sg13g2_nor2_2 \
         {A {new status_n} B {new event_waiting_n_far}} \
     bit2_keep [format $response 2] sg13g2_nand2_2 \
-        {A {net u_config_cdc._0011_} B {new bit2}} \
+        {A {net net4472} B {new bit2}} \
     bit2_d [format $response 2] sg13g2_mux2_2 \
         [list S {new bit2_keep} A0 {tie high} A1 [list d [format $response 2]]] \
 ]

@@ -296,6 +296,12 @@ global_connect
 # antennas: the change adds no diode, so a violation fails the stage
 check_antennas -report_file $reports/metal_eco_antennas.rpt
 detailed_route -check_only -output_drc $reports/metal_eco_final_drc.rpt
+foreach report {metal_eco_antennas.rpt metal_eco_final_drc.rpt} {
+    if {[file size $reports/$report] > 0} {
+        close $log
+        error "metal eco: $reports/$report lists violations"
+    }
+}
 if {[places] ne $before_places} {
     close $log
     error "metal eco: routing changed a placement"
@@ -332,6 +338,42 @@ foreach corner $corners {
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog $out/final.v
+
+# nets whose wiring differs from the start's, the touched ones and those that the
+# router moved beside them
+proc net_routes {def} {
+    set handle [open $def]
+    set text [read $handle]
+    close $handle
+    set first [string first "\nNETS " $text]
+    set text [string range $text $first [string first "\nEND NETS" $text $first]]
+    set routes [dict create]
+    foreach block [lrange [split [string map [list "\n    - " \x01] $text] \x01] 1 end] {
+        set wiring [string first "+ ROUTED" $block]
+        dict set routes [lindex $block 0] [expr {$wiring < 0 ? "" : [string range $block $wiring end]}]
+    }
+    return $routes
+}
+set before_routes [net_routes $::env(METAL_ECO_START_DEF)]
+set after_routes [net_routes $out/final.def]
+set rerouted {}
+dict for {name wiring} $after_routes {
+    if {[dict exists $before_routes $name] && [dict get $before_routes $name] ne $wiring} {
+        lappend rerouted $name
+    }
+}
+set touched_existing [lmap name $touched {expr {[dict exists $before_routes $name] ? $name : [continue]}}]
+set neighbours [lmap name $rerouted {expr {$name in $touched ? [continue] : $name}}]
+set handle [open $reports/metal_eco_nets.txt w]
+puts $handle "new [join [lsort [lmap name [dict keys $after_routes] {expr {[dict exists $before_routes $name] ? [continue] : $name}}]]]"
+puts $handle "touched [join [lsort $touched_existing]]"
+puts $handle "moved [join [lsort $neighbours]]"
+close $handle
+set log [open $reports/metal_eco.rpt a]
+puts $log "metal eco: [expr {[dict size $after_routes] - [dict size $before_routes]}] new nets,\
+    [llength $rerouted] existing nets with new wiring: [llength $touched_existing] touched by the patch and\
+    [llength $neighbours] that the router moved beside them"
+close $log
 
 set layouts [list $kit/gds/sg13g2_stdcell.gds $sram_views/gds/$sram_master.gds]
 set empty "^(${engine_master}|RM_IHPSG13_1P_BITKIT_16x2_.*)\$"
