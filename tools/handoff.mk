@@ -14,7 +14,10 @@ HANDOFF_ECO_ENGINE ?= $(FLOW_BUILD)/rrf_engine_eco
 HANDOFF_ECO_TOP ?= $(FLOW_BUILD)/rrf_top_eco
 HANDOFF_ECO_KIT ?= build/kit
 
-.PHONY: handoff handoff-frozen handoff-eco
+# the metal-only ECO of the top (revision 2), over the ECO's partition
+HANDOFF_METAL_TOP ?= $(FLOW_BUILD)/rrf_top_metal_eco
+
+.PHONY: handoff handoff-frozen handoff-eco handoff-metal-eco
 
 kit_libs = $(foreach corner,$(HANDOFF_CORNERS),$(1)/lib/$(HANDOFF_LIB_$(corner)))
 HANDOFF_LIB_slow := sg13g2_stdcell_slow_1p08V_125C.lib
@@ -132,12 +135,16 @@ $(eval $(call handoff_level,frozen,rrf_engine,$(HANDOFF_FROZEN_ENGINE),$(HANDOFF
 $(eval $(call handoff_level,frozen,rrf_top,$(HANDOFF_FROZEN_TOP),$(HANDOFF_FROZEN_KIT),$(HANDOFF_FROZEN_ENGINE)/views))
 $(eval $(call handoff_level,eco,rrf_engine,$(HANDOFF_ECO_ENGINE),$(HANDOFF_ECO_KIT),$(HANDOFF_ECO_ENGINE)/views))
 $(eval $(call handoff_level,eco,rrf_top,$(HANDOFF_ECO_TOP),$(HANDOFF_ECO_KIT),$(HANDOFF_ECO_ENGINE)/views))
+$(eval $(call handoff_level,metal_eco,rrf_top,$(HANDOFF_METAL_TOP),$(HANDOFF_ECO_KIT),$(HANDOFF_ECO_ENGINE)/views))
 $(eval $(call handoff_engine_views,frozen,$(HANDOFF_FROZEN_ENGINE)/views))
 $(eval $(call handoff_engine_views,eco,$(HANDOFF_ECO_ENGINE)/views))
 $(eval $(call handoff_top_views,frozen,$(HANDOFF_FROZEN_ENGINE)/views,$(HANDOFF_FROZEN_KIT),$(HANDOFF_FROZEN_TOP)))
 $(eval $(call handoff_top_views,eco,$(HANDOFF_ECO_ENGINE)/views,$(HANDOFF_ECO_KIT),$(HANDOFF_ECO_TOP)))
+$(eval $(call handoff_top_views,metal_eco,$(HANDOFF_ECO_ENGINE)/views,$(HANDOFF_ECO_KIT),$(HANDOFF_METAL_TOP)))
 $(foreach design,frozen eco,$(foreach level,rrf_engine rrf_top,$(eval $(call handoff_manifest,$(design),$(level)))))
+$(eval $(call handoff_manifest,metal_eco,rrf_top))
 
 handoff-frozen: $(HANDOFF_BUILD)/frozen/rrf_engine/manifest.txt $(HANDOFF_BUILD)/frozen/rrf_top/manifest.txt
 handoff-eco: $(HANDOFF_BUILD)/eco/rrf_engine/manifest.txt $(HANDOFF_BUILD)/eco/rrf_top/manifest.txt
-handoff: handoff-frozen handoff-eco
+handoff-metal-eco: $(HANDOFF_BUILD)/metal_eco/rrf_top/manifest.txt
+handoff: handoff-frozen handoff-eco handoff-metal-eco
