@@ -560,3 +560,97 @@ Sign-off's equivalence and RTL comparisons pass over logic that drives nothing, 
 the ECO's copy of the synthesized netlist holds no spares. The flat timing and
 floorplan checks leave the spare flops out of the clock sinks and the scan swap by
 their name.
+
+Metal-only ECO of the top
+-------------------------
+
+Revision 2 of the top (``ID`` 0x52524602) adds the pairing bits of ``STATUS`` in
+the metal layers alone, on the kit-update ECO's final database of the top before
+fill, as the level ``rrf_top_metal_eco``. No cell is added, removed, moved or
+resized, tie and filler cells included, and the four placements hold the released
+``rrf_engine_eco`` unchanged. The RTL change is a patch on a copy of the frozen
+RTL, so the frozen design and the kit-update ECO rebuild as released.
+
+Function
+~~~~~~~~
+
+In the RTL the seed buffer flags a stored seed while its head is claimed or a fetch
+starts, which covers the five cycles of fetch after a pop, and an event waits while
+the descriptor FIFO is not empty and no seed is stored::
+
+    seed_stored   = read_claimed | read_start
+    event_waiting = pending & !seed_stored
+
+Both are read in ``STATUS`` bits 1 and 2, and ``ID`` bit 0 clears and bit 1 sets.
+The netlist has no net for either register select, because synthesis spreads the
+address decode through the read multiplexer. The patch therefore builds the one
+decode that it needs from nets of that multiplexer, and changes each of the three
+response registers only where its new value differs:
+
+==============================  =================================================
+term                            function
+==============================  =================================================
+``even_word``                   address[9:2] = 0 and address[0] = 0 (``ID`` or ``STATUS``)
+``cap``                         access_valid & access_done, the response's load enable
+bit 0                           D' = D & !(cap & even_word & !address[1])
+bit 1                           D' = D | cap & even_word & (!address[1] | seed_stored)
+bit 2                           D' = D | cap & even_word & address[1] & event_waiting
+==============================  =================================================
+
+D is the register's D net of revision 1, ``cap ? read_data : q``. Whenever a term
+above is 1, revision 1 reads 0 in that bit (``ID`` bit 1 and bit 2, ``STATUS`` bit 1
+and bit 2), so the OR needs no mask, and the AND clears only ``ID`` bit 0. The
+existing nets used are the register outputs of ``read_claimed`` and of address bits
+0, 1 and 4, the decode terms for address[9:5] = 0 and address[3:2] = 0, the FIFO's
+``pending`` and the fetch start ``read_start``, and the buffered copies of ``cap``.
+
+Gates
+~~~~~
+
+The patch takes 22 gates of five groups, each group the one nearest the logic that
+it serves (eco/pairing_status_gates.tcl):
+
+=====  ==========================  ====================================================
+group  near                        gates
+=====  ==========================  ====================================================
+20     seed buffer                 NOR2, INV (seed_stored), NAND2, BUF4 (event_waiting)
+01     address registers           2 NOR2, 2 NAND2, INV2, OAI21, INV4, BUF4
+13     response register, bit 0    NAND2, MUX2
+28     response register, bit 1    INV4, 2 NAND2, INV2
+32     response register, bit 2    2 NAND2, NOR2, MUX2
+=====  ==========================  ====================================================
+
+The three long wires start at a BUF4 or INV4 (group 01 to 13 is 400 um, 01 to 28
+590 um and 20 to 32 470 um, Manhattan), because a two-input gate of the groups
+brings such a wire over the 0.625 ns transition limit. Each group takes ``cap`` from the buffered copy
+beside it, so the capture enable's root takes no new load. The capture path of bit 1
+is the top's longest into these registers (5.58 ns at the slow corner before the
+patch), so its new D is an inverter and a NAND2 (0.25 ns), where a MUX2 took 0.41 ns
+and missed by 0.091 ns.
+
+Taken pins and the stage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The only existing pins that move are the D pins of ``response_read_data[0]``,
+``[1]`` and ``[2]`` in ``u_config_cdc``. The stage (flow/metal_eco.tcl) finds each
+gate's spare by query in the group nearest its anchor instance, checks that the
+spare's output is open and its inputs on its group's tie nets, cuts the ties, wires
+the gates and moves the three pins. It then compares every signal pin's net and
+every instance's master and place with the start: a changed pin that is neither a
+used spare's nor one of the three stops the stage, as does any changed placement. A
+patch that also moves bit 3's D pin is the stage's bad input
+(tests/cases/metal_eco_one_pin_more.tcl).
+
+Only the touched nets are rerouted, globally on Metal2 to Metal4, and the detailed
+router takes them on the global route's guides. The router may move neighbouring
+wires to clear a violation, and the stage counts them. A diode is a cell, so the
+stage fails on any antenna violation instead of repairing it. The metal fill of the
+top is redone around the new wires on the released partition. The Activ and GatPoly
+fill depend only on the cells, so they come out as released, and a comparison of
+the top's GDS with release 1.1's, layer by layer, fails on any difference in a
+front-end layer.
+
+Sign-off proves the patch: ``equiv`` against the patched RTL's synthesis with the
+kit-update ECO's master swaps, ``rtl`` against the patched RTL, and ``frozen``
+against the kit-update ECO's final DEF, with base layers, ports, pins, pin order and
+outline kept.
