@@ -13,7 +13,7 @@ include tools/metal_eco.mk
 include tools/handoff.mk
 
 .PHONY: help test vectors ci-flow early clean picture signoff signoff-layout-engine signoff-layout-top \
-	signoff-engine signoff-top signoff-engine-eco signoff-top-eco
+	signoff-engine signoff-top signoff-engine-eco signoff-top-eco signoff-top-metal-eco
 
 help:
 	@echo "make test       sign-off of design, bench, coverage and mutants (what CI runs first)"
@@ -25,15 +25,17 @@ help:
 	@echo "make check-equivalence check-xprop check-scan check-hold-area check-flat-timing"
 	@echo "                the project's own checks (CHECK_STAGE=routed for routed layouts)"
 	@echo "make check-cases  each own check on its bad input, where it must fail"
-	@echo "make signoff    both levels to GDS, the sign-off command at both and the own checks (outside CI)"
+	@echo "make signoff    every level to GDS, the sign-off command at each and the own checks (outside CI)"
 
 vectors:
 	$(PYTHON) model/gen_vectors.py --check
 	$(PYTHON) model/gen_vectors.py
 
-test:
+test: metal-eco-src
 	signoff run signoff/rrf_top.toml --only lock,design,bench,coverage,mutants --out build/signoff-test/rrf_top
 	signoff run signoff/rrf_engine.toml --only lock,design,bench,coverage --out build/signoff-test/rrf_engine
+	signoff run signoff/rrf_top_metal_eco.toml --only lock,design,bench,coverage,mutants \
+		--out build/signoff-test/rrf_top_metal_eco
 
 clean:
 	rm -rf build/*
@@ -50,9 +52,9 @@ doc/layout.png: $(TOP_GDS) flow/readme_picture.py
 
 picture: doc/layout.png
 
-# sign-off of every level: the frozen design and the ECO, each rebuilt to GDS, the
-# sign-off command at all four levels, then the own checks on the routed layouts of
-# both. A step starts once the steps that it needs have passed, a few at a time
+# sign-off of every level: the frozen design, the kit-update ECO and the metal-only
+# ECO of the top, each rebuilt to GDS, the sign-off command at all five levels, then
+# the own checks on the routed layouts of each. A step starts once the steps that it needs have passed, a few at a time
 # (checks/signoff_steps.sh); a step that is open, with all its misses in
 # signoff/pending, counts as not passed, and the target fails at the end if any step
 # did not pass.
@@ -84,7 +86,13 @@ SIGNOFF_STEPS := \
 	handoff-manifest-case::handoff-manifest-case \
 	spare-checks-case::spare-checks-case \
 	check-parasitics-eco:eco-top:check-parasitics-eco \
-	$(foreach check,$(SIGNOFF_ECO_CHECKS),$(check)-eco:check-parasitics-eco:$(check)-eco)
+	$(foreach check,$(SIGNOFF_ECO_CHECKS),$(check)-eco:check-parasitics-eco:$(check)-eco) \
+	metal-eco:eco-top,eco-fill-engine:metal-eco \
+	metal-eco-case:eco-top:metal-eco-case \
+	signoff-top-metal-eco:metal-eco,signoff-engine-eco:signoff-top-metal-eco \
+	check-parasitics-metal:metal-eco:check-parasitics-metal \
+	$(foreach check,$(SIGNOFF_ECO_CHECKS),$(check)-metal:check-parasitics-metal:$(check)-metal) \
+	check-fill-timing-metal:metal-eco,check-parasitics-metal:check-fill-timing-metal
 
 signoff-layout-engine: gds-engine views-engine
 signoff-layout-top: gds-top
@@ -107,6 +115,9 @@ signoff-engine-eco:
 
 signoff-top-eco:
 	$(call signoff_level,rrf_top_eco)
+
+signoff-top-metal-eco:
+	$(call signoff_level,rrf_top_metal_eco)
 
 signoff:
 	@SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_MAKE_FLAGS="CHECK_STAGE=routed CHECK_BUILD=$(SIGNOFF_BUILD)/checks" \
