@@ -17,7 +17,7 @@ WHATIF_DIR := $(FLOW_BUILD)/eco_whatif
 ECO_COMMON := flow/settings.tcl flow/eco_kit.tcl flow/eco_extract.tcl flow/rc.tcl flow/rc_layers.tcl flow/abstract_antennas.tcl $(KIT_FILES)
 
 .PHONY: eco eco-whatif eco-engine eco-views eco-top eco-check eco-changes eco-changes-case eco-fill-engine eco-fill-top \
-	check-fill-timing fill-extract-case spare-checks-case
+	check-fill-timing fill-extract-case spare-checks-case fill-hold-sweep
 
 # what the kit update costs the frozen layouts: each level and mode timed on the raised
 # capacitance, before and after every banned instance takes its replacement in place
@@ -193,24 +193,66 @@ $(addsuffix -eco,$(ECO_CHECKS)): %-eco: $(ECO_CHECK_FILES)
 
 # the fill's coupling in timing. Sign-off extracts the database, which holds no fill,
 # so each level's own fill joins its extraction as grounded shapes, a bound of the
-# floating fill's load, and the flat timing check runs on those parasitics.
+# floating fill's load, and the flat timing check runs on those parasitics. Every
+# second and every fourth rectangle of a level's list stand for half and a quarter of
+# the load (flow/fill_share.tcl).
+define fill_lists
+$(1)/fill_rects.txt: $(1)/fill_shapes.gds flow/fill_rects.py
+	python3 flow/fill_rects.py $(1)/fill_shapes.gds $$@ $(call logged,$(1)/fill_rects.log)
+$(1)/fill_rects_half.txt: $(1)/fill_rects.txt flow/fill_share.tcl
+	$(TCLSH) flow/fill_share.tcl $(1)/fill_rects.txt $$@ 2 $(call logged,$(1)/fill_rects_half.log)
+$(1)/fill_rects_quarter.txt: $(1)/fill_rects.txt flow/fill_share.tcl
+	$(TCLSH) flow/fill_share.tcl $(1)/fill_rects.txt $$@ 4 $(call logged,$(1)/fill_rects_quarter.log)
+endef
+$(eval $(call fill_lists,$(ENGINE_ECO_DIR)))
+$(eval $(call fill_lists,$(TOP_ECO_DIR)))
+
+# $(5) is empty for the whole list, or _half or _quarter
 define fill_parasitics
-$(2)/fill_rects.txt: $(2)/fill_shapes.gds flow/fill_rects.py
-	python3 flow/fill_rects.py $(2)/fill_shapes.gds $$@ $(call logged,$(2)/fill_rects.log)
-$(2)/fill_parasitics/slow.spef: $(2)/fill_rects.txt $(2)/final.def flow/fill_extract.tcl $(PARASITICS_SCRIPTS) $(4)
+$(2)/fill_parasitics$(5)/slow.spef: $(2)/fill_rects$(5).txt $(2)/final.def flow/fill_extract.tcl $(PARASITICS_SCRIPTS) $(4)
 	@mkdir -p $$(@D)
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(3) FLOW_ENGINE_VIEWS=$(ENGINE_ECO_VIEWS) EXTRACT_KIT=$(KIT_DIR) \
-	EXTRACT_DEF=$(2)/final.def EXTRACT_FILL=$(2)/fill_rects.txt EXTRACT_FOLDER=$$(@D) \
+	EXTRACT_DEF=$(2)/final.def EXTRACT_FILL=$(2)/fill_rects$(5).txt EXTRACT_FOLDER=$$(@D) \
 	timeout 1800 $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit flow/fill_extract.tcl $(call logged,$$(@D)/extract.log)
 endef
-$(eval $(call fill_parasitics,rrf_engine,$(ENGINE_ECO_DIR),$(ENGINE_DIR)))
-$(eval $(call fill_parasitics,rrf_top,$(TOP_ECO_DIR),$(TOP_DIR),$(ENGINE_ECO_LEF)))
+FILL_SHARES := _quarter _half
+$(foreach share,$(FILL_SHARES) "",$(eval $(call fill_parasitics,rrf_engine,$(ENGINE_ECO_DIR),$(ENGINE_DIR),,$(share:""=))))
+$(foreach share,$(FILL_SHARES) "",$(eval $(call fill_parasitics,rrf_top,$(TOP_ECO_DIR),$(TOP_DIR),$(ENGINE_ECO_LEF),$(share:""=))))
 
-FILL_PARASITICS := $(ENGINE_ECO_DIR)/fill_parasitics/slow.spef $(TOP_ECO_DIR)/fill_parasitics/slow.spef
+# FILL_SHARE=_half or _quarter times that share of the fill
+FILL_SHARE ?=
+FILL_PARASITICS := $(ENGINE_ECO_DIR)/fill_parasitics$(FILL_SHARE)/slow.spef $(TOP_ECO_DIR)/fill_parasitics$(FILL_SHARE)/slow.spef
 check-fill-timing: $(ECO_CHECK_FILES) $(FILL_PARASITICS)
 	$(MAKE) --no-print-directory $(foreach file,$(ECO_CHECK_FILES) $(FILL_PARASITICS),-o $(file)) check-flat-timing \
-		$(filter-out CHECK_BUILD=%,$(ECO_CHECK_VARS)) CHECK_BUILD=$(CHECK_BUILD)/eco_fill \
-		CHECK_ENGINE_PARASITICS=$(ENGINE_ECO_DIR)/fill_parasitics CHECK_TOP_PARASITICS=$(TOP_ECO_DIR)/fill_parasitics
+		$(filter-out CHECK_BUILD=%,$(ECO_CHECK_VARS)) CHECK_BUILD=$(CHECK_BUILD)/eco_fill$(FILL_SHARE) \
+		CHECK_ENGINE_PARASITICS=$(ENGINE_ECO_DIR)/fill_parasitics$(FILL_SHARE) \
+		CHECK_TOP_PARASITICS=$(TOP_ECO_DIR)/fill_parasitics$(FILL_SHARE)
+
+# flat hold with none, a quarter, half and all of the fill, each endpoint under 0.3 ns
+# followed across the four loads. Each share of the rectangles holds the smaller one,
+# so the load of every net grows from one run to the next.
+FILL_SWEEP_CORNER ?= fast
+FILL_SWEEP := $(CHECK_BUILD)/fill_sweep/$(FILL_SWEEP_CORNER)
+FILL_SWEEP_LOADS := none:$(CHECK_BUILD)/eco/parasitics/rrf_engine:$(CHECK_BUILD)/eco/parasitics/rrf_top \
+	quarter:$(ENGINE_ECO_DIR)/fill_parasitics_quarter:$(TOP_ECO_DIR)/fill_parasitics_quarter \
+	half:$(ENGINE_ECO_DIR)/fill_parasitics_half:$(TOP_ECO_DIR)/fill_parasitics_half \
+	full:$(ENGINE_ECO_DIR)/fill_parasitics:$(TOP_ECO_DIR)/fill_parasitics
+FILL_SWEEP_PARASITICS := $(foreach share,$(FILL_SHARES) "",$(foreach dir,$(ENGINE_ECO_DIR) $(TOP_ECO_DIR), \
+	$(dir)/fill_parasitics$(share:""=)/slow.spef))
+fill-hold-sweep: $(ECO_CHECK_FILES) $(FILL_SWEEP_PARASITICS) flow/hold_paths.tcl flow/hold_sweep.tcl
+	$(MAKE) --no-print-directory $(foreach file,$(ECO_CHECK_FILES),-o $(file)) check-parasitics-eco
+	@rm -rf $(FILL_SWEEP)
+	@mkdir -p $(FILL_SWEEP)
+	@for load in $(FILL_SWEEP_LOADS); do echo $$load; done | xargs -P $(CHECK_THREADS) -n 1 sh -c ' \
+		load=$${0%%:*}; rest=$${0#*:}; engine=$${rest%%:*}; top=$${rest#*:}; \
+		FLOW_LEVEL=rrf_top FLOW_BUILD=$(TOP_DIR) FLOW_ENGINE_VIEWS=$(ENGINE_ECO_VIEWS) EXTRACT_KIT=$(KIT_DIR) \
+		CHECK_CORNER=$(FILL_SWEEP_CORNER) CHECK_MODE=func HOLD_SLACK_MAX=0.3 HOLD_REPORT=$(FILL_SWEEP)/$$load.rpt \
+		CHECK_ENGINE_NETLIST=$(ENGINE_ECO_DIR)/final.v CHECK_TOP_NETLIST=$(TOP_ECO_DIR)/final.v \
+		CHECK_ENGINE_PARASITICS=$$engine CHECK_TOP_PARASITICS=$$top \
+		timeout 1200 $(LAYPNR) -threads 1 -exit flow/hold_paths.tcl > $(FILL_SWEEP)/$$load.log 2>&1 \
+		|| { tail -n 20 $(FILL_SWEEP)/$$load.log; exit 255; }'
+	$(TCLSH) flow/hold_sweep.tcl $(FILL_SWEEP) 8 none quarter half full > $(FILL_SWEEP)/summary.txt
+	@head -n 8 $(FILL_SWEEP)/summary.txt
 
 # a fill list with a layer that has no routing, where the filled extraction must stop
 fill-extract-case: $(ENGINE_ECO_DEF)
