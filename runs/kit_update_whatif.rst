@@ -23,24 +23,40 @@ Banned instances
 ----------------
 
 Each banned master takes the next size of its family. The delay cells have no
-larger size and would take ``sg13g2_buf_2``, but neither level uses one, because
+larger size and would take ``sg13g2_buf_2``, but no layout uses one, because
 hold repair was barred from them.
 
-======================  ===================  ==========  ======
-banned master           replacement          partition   top
-======================  ===================  ==========  ======
-``sg13g2_inv_1``        ``sg13g2_inv_2``     4,591       3,927
-``sg13g2_buf_1``        ``sg13g2_buf_2``     3,368       4,601
-``sg13g2_nand2_1``      ``sg13g2_nand2_2``   2,392       688
-``sg13g2_nor2_1``       ``sg13g2_nor2_2``    1,505       266
-``sg13g2_nand2b_1``     ``sg13g2_nand2b_2``  821         94
-``sg13g2_nor2b_1``      ``sg13g2_nor2b_2``   650         148
-``sg13g2_dlygate4sd*``  ``sg13g2_buf_2``     0           0
-total                                        13,327      9,724
-======================  ===================  ==========  ======
+The what-if has run on two sets of frozen layouts, and the counts are those of each
+run's ``banned.txt``. The first set, of 5662eca, gives the timing below. The second,
+of the closure (b53623c), has the same counts as the frozen layouts of release 1.1
+(last section). Both levels were rebuilt from synthesis between the two sets, with
+the same RTL, when the flow took sign-off's parasitics and the 0.625 ns transition
+limit (90615f5).
+
+======================  ===================  =========  =======  ===========  ===========
+banned master           replacement          5662eca    5662eca  release 1.1  release 1.1
+                                             partition  top      partition    top
+======================  ===================  =========  =======  ===========  ===========
+``sg13g2_inv_1``        ``sg13g2_inv_2``     4,591      3,927    4,826        3,861
+``sg13g2_buf_1``        ``sg13g2_buf_2``     3,368      4,601    3,538        3,602
+``sg13g2_nand2_1``      ``sg13g2_nand2_2``   2,392      688      2,308        624
+``sg13g2_nor2_1``       ``sg13g2_nor2_2``    1,505      266      1,477        199
+``sg13g2_nand2b_1``     ``sg13g2_nand2b_2``  821        94       807          75
+``sg13g2_nor2b_1``      ``sg13g2_nor2b_2``   650        148      677          100
+``sg13g2_dlygate4sd*``  ``sg13g2_buf_2``     0          0        0            0
+total                                        13,327     9,724    13,633       8,461
+======================  ===================  =========  =======  ===========  ===========
+
+The release 1.1 counts equal the instances of each banned master in the frozen DEF
+(``build/flow/LEVEL/final.def``), so no fill, tap or antenna cell is counted and no
+instance is counted twice. The partition's 13,633 is therefore the figure for
+release 1.1, and its ECO swaps that many (runs/eco.rst). The 13,327 holds for the
+layouts of 5662eca, which no release carries. At the top, 999 of the 1,263 fewer
+banned instances are ``sg13g2_buf_1``.
 
 The banned instances are 39% of the partition's 34,064 standard cells (fill
-excluded) and 40% of the top's 24,089.
+excluded) and 40% of the top's 24,089 at 5662eca, and 39% of 34,950 and 37% of
+23,049 in release 1.1.
 
 Timing
 ------
@@ -127,10 +143,21 @@ rrf_engine  13,633     +0.166      +0.090    +0.119      +0.075
 rrf_top     8,461      +0.468      +0.067    +0.465      +0.057
 ==========  =========  ==========  ========  ==========  ==============
 
-The partition has 4,826 ``sg13g2_inv_1``, 3,538 ``sg13g2_buf_1``, 2,308
-``sg13g2_nand2_1``, 1,477 ``sg13g2_nor2_1``, 807 ``sg13g2_nand2b_1`` and 677
-``sg13g2_nor2b_1``; the top 3,861, 3,602, 624, 199, 75 and 100. No delay cell is
-used. After the swap no slew is over the limit at the partition and one pin is at
+The same run on the release 1.1 build (``make eco-whatif`` at 1ed6784) gave every
+figure of this table again, and the banned counts of the release 1.1 columns above.
+From its ``build/flow/eco_whatif/summary.txt``::
+
+   rrf_engine.func
+   sg13g2_inv_1               4826  to sg13g2_inv_2
+   sg13g2_nor2_1              1477  to sg13g2_nor2_2
+   sg13g2_nand2_1             2308  to sg13g2_nand2_2
+   sg13g2_nand2b_1             807  to sg13g2_nand2b_2
+   sg13g2_nor2b_1              677  to sg13g2_nor2b_2
+   sg13g2_buf_1               3538  to sg13g2_buf_2
+   raised       slow  setup   0.166  hold   0.306  max_slew    0  max_cap    0
+   swapped      fast  setup   3.233  hold   0.075  max_slew    0  max_cap    0
+
+After the swap no slew is over the limit at the partition and one pin is at
 the top. Both levels keep positive setup and hold with the wires as they are, so
 no path needs cells moved, and the frozen design needs no fix for the ECO's sake.
 The flat check of that build's ECO layouts showed one cost that this what-if does

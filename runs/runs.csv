@@ -59,3 +59,7 @@ spares_top,2026-12-25,uncommitted spare stage on c42efcf with the release 1.0 bu
 fill_keepout_trials,2026-12-25,uncommitted before 166520d; partition fill with clock keep-outs 2.0/2.0 to 1.2/0.8 um; Metal2 33.50% to 35.91%,rrf_engine_eco,fill,,,,,,
 fill_timing,2026-12-25,74bf532; check-fill-timing on grounded fill with the 1.2/0.8 um clock keep-out; flat setup and hold,flat,routed,0.027,0.000,0.015,,,
 signoff_record_eco,2026-12-25,74bf532 in a clone with the 1.1 ECO build; signoff run --record at both ECO levels; SIGNOFF PASS with density,rrf_top_eco,routed,0.437,0.000,0.086,,0,454578
+kit_update_whatif_release_raised,2026-12-25,1ed6784 with the release 1.1 build; frozen layouts of release 1.1 (figures as the closure's of b53623c); updated kit's Metal1-5 capacitance; 0 slew misses,rrf_engine,routed,0.166,,0.090,,,
+kit_update_whatif_release_swapped,2026-12-25,1ed6784 with the release 1.1 build; as kit_update_whatif_release_raised with 13633 banned instances swapped in place on the routed wires; 0 slew misses,rrf_engine,routed,0.119,,0.075,,,
+kit_update_whatif_release_raised,2026-12-25,1ed6784 with the release 1.1 build; frozen layouts of release 1.1 (figures as the closure's of b53623c); updated kit's Metal1-5 capacitance; 1 slew miss,rrf_top,routed,0.468,,0.067,,,
+kit_update_whatif_release_swapped,2026-12-25,1ed6784 with the release 1.1 build; as kit_update_whatif_release_raised with 8461 banned instances swapped in place on the routed wires; 1 slew miss,rrf_top,routed,0.465,,0.057,,,
