@@ -128,11 +128,105 @@ The fill moves both and fails neither. The rebuffer's slew stays under the 0.625
 limit and its path within 0.01 ns of the partition's worst. The reset keeps over
 1 ns of recovery through its buffer chain. Neither was changed.
 
+Hold between no fill and grounded fill
+--------------------------------------
+
+Grounded fill bounds the floating fill's load from above, and so bounds setup. Hold
+has no such bound, because the fill slows the capture clock as well as the data, and
+a path whose capture clock slows more than its data could be worse at a load between
+none and grounded than at either. The load was therefore swept on the release 1.1 ECO
+layouts. Every fourth and every second rectangle of each level's list
+(``flow/fill_share.tcl``) was extracted as the whole list is, ``make
+check-fill-timing FILL_SHARE=_quarter`` and ``_half`` ran the flat check on each
+share, and ``make fill-hold-sweep`` followed the worst hold path to every endpoint pin
+under 0.3 ns, flat at the fast corner in functional mode, across the four loads. Each
+share contains the smaller one, so the fill's capacitance on every net grows from
+one load to the next.
+
+A share of the rectangles spreads the load over the nets more evenly than smaller
+rectangles do. On the partition's nets with at least 2 fF of fill, every second
+rectangle gives each net 0.52 of its fill capacitance on average (0.41 to 0.63
+between the 5th and 95th percentiles, 0.45 to 0.59 on the clock nets). Every
+rectangle shrunk about its centre to half its area gives 0.55 (0.38 to 0.71, and
+0.35 to 0.67 on the clock nets). Every fourth rectangle gives 0.26 (0.17 to 0.37).
+
+Worst slack in ns, and the fill's capacitance from the nominal extraction:
+
+===========================  =======  =======  =======  =======
+figure                       no fill  quarter  half     all
+===========================  =======  =======  =======  =======
+partition fill capacitance   0        7.0 pF   13.7 pF  26.3 pF
+top fill capacitance         0        6.1 pF   12.1 pF  23.8 pF
+flat setup, slow             +0.097   +0.083   +0.063   +0.027
+flat hold, slow              +0.082   +0.076   +0.069   +0.060
+flat hold, typ               +0.029   +0.024   +0.020   +0.014
+flat hold, fast              +0.024   +0.021   +0.019   +0.015
+partition hold, fast         +0.068   +0.072   +0.075   +0.081
+top hold, fast               +0.104   +0.110   +0.111   +0.110
+===========================  =======  =======  =======  =======
+
+The worst hold paths at the fast corner, in ns. A result output's capture clock is
+the mean register arrival that the port budgets count from, and the bank SRAM's
+input is the worst register or SRAM pin (the same in every placement):
+
+=========================================  =======  =======  ========  ======  =======
+endpoint                                   load     slack    data      launch  capture
+                                                             arrival   clock   clock
+=========================================  =======  =======  ========  ======  =======
+``m_result_tdata[62]``                     none     +0.0238  1.1960    0.9857  1.1288
+``m_result_tdata[62]``                     quarter  +0.0214  1.2001    0.9897  1.1353
+``m_result_tdata[62]``                     half     +0.0188  1.2041    0.9935  1.1419
+``m_result_tdata[62]``                     all      +0.0151  1.2115    1.0006  1.1530
+``m_result_tdata[49]``                     none     +0.0271  1.1993    0.9852  1.1288
+``m_result_tdata[49]``                     quarter  +0.0248  1.2035    0.9892  1.1353
+``m_result_tdata[49]``                     half     +0.0222  1.2076    0.9930  1.1419
+``m_result_tdata[49]``                     all      +0.0189  1.2153    1.0000  1.1530
+``u_engine0/g_bank[2]`` SRAM ``A_DIN[5]``  none     +0.0682  1.2289    1.0670  0.8727
+``u_engine0/g_bank[2]`` SRAM ``A_DIN[5]``  quarter  +0.0720  1.2370    1.0742  0.8783
+``u_engine0/g_bank[2]`` SRAM ``A_DIN[5]``  half     +0.0749  1.2441    1.0806  0.8841
+``u_engine0/g_bank[2]`` SRAM ``A_DIN[5]``  all      +0.0805  1.2577    1.0931  0.8942
+=========================================  =======  =======  ========  ======  =======
+
+The result outputs are the case in question. The partitions' trees dominate the mean
+arrival, which slows by 0.024 ns with all of the fill, while the result register's
+own clock slows by 0.015 ns, and the slack falls at every step. At the bank SRAM the
+data slows more than the SRAM's short clock branch, and the slack rises at every
+step. On these paths hold moves one way with the fill's load, and the worst flat hold
+at each corner is lowest with all of the fill.
+
+Across all endpoint pins some slacks turn, each by a few picoseconds::
+
+   endpoint pins under the report's limit at every load: 37949
+   worst hold at none: 0.0238 ns
+   worst hold at quarter: 0.0214 ns
+   worst hold at half: 0.0188 ns
+   worst hold at full: 0.0151 ns
+   under 0.1 ns at some load: 267, of which rising 190, falling 70, turning 7
+   turning by more than 0.0005 ns: 237
+
+No load between the ends is worse than the worse end by more than 0.0023 ns
+(``u_engine2/u_registers.det_floor[30]``, +0.174 ns at half load). Under 0.1 ns the
+most is 0.0009 ns (``m_result_tdata[17]``, +0.0502 ns at half load against +0.0511 ns
+with no fill). The top alone turns by 0.001 ns, within the report's rounding, and
+stays above its figure without fill. The typical corner
+(``FILL_SWEEP_CORNER=typ``) shows the same: its worst hold falls from +0.0286 to
++0.0136 ns, and of the 58 endpoint pins under 0.1 ns, 55 fall at every step and
+3 turn, by at most 0.0024 ns at ``m_result_tdata[17]`` (+0.080 ns).
+
+This is measured on these layouts and on shares of grounded rectangles, not proved
+for every path or for floating fill. A path within about 0.003 ns of its hold limit
+with all of the fill could still miss at a load between. The worst flat hold with
+all of the fill is +0.015 ns at the fast corner and +0.014 ns at the typical one.
+Run: ``make check-fill-timing`` with each share and ``make fill-hold-sweep`` at both
+corners, at 4f13931 on the release 1.1 build, whose figures without fill and with
+all of it are those of the results above.
+
 Not checked
 -----------
 
 - Floating fill is not modelled, nor its coupling between two signal nets. The
-  grounded fill is an upper bound of its load.
+  grounded fill is an upper bound of its load. Hold between no fill and grounded fill
+  was measured on shares of the grounded rectangles (above).
 - The fill of one level is not seen by the other level's wires at the partition
   edges, where both keep 2 um from the outline.
 - The top alone is timed with the partition's timing views, which carry no fill. The

@@ -63,3 +63,6 @@ kit_update_whatif_release_raised,2026-12-25,1ed6784 with the release 1.1 build; 
 kit_update_whatif_release_swapped,2026-12-25,1ed6784 with the release 1.1 build; as kit_update_whatif_release_raised with 13633 banned instances swapped in place on the routed wires; 0 slew misses,rrf_engine,routed,0.119,,0.075,,,
 kit_update_whatif_release_raised,2026-12-25,1ed6784 with the release 1.1 build; frozen layouts of release 1.1 (figures as the closure's of b53623c); updated kit's Metal1-5 capacitance; 1 slew miss,rrf_top,routed,0.468,,0.067,,,
 kit_update_whatif_release_swapped,2026-12-25,1ed6784 with the release 1.1 build; as kit_update_whatif_release_raised with 8461 banned instances swapped in place on the routed wires; 1 slew miss,rrf_top,routed,0.465,,0.057,,,
+fill_timing_quarter,2026-12-25,4f13931 with the release 1.1 build; check-fill-timing FILL_SHARE=_quarter (every fourth fill rectangle grounded); flat setup slow and hold fast,flat,routed,0.083,0.000,0.021,,,
+fill_timing_half,2026-12-25,4f13931 with the release 1.1 build; check-fill-timing FILL_SHARE=_half (every second fill rectangle grounded); flat setup slow and hold fast,flat,routed,0.063,0.000,0.019,,,
+fill_hold_sweep,2026-12-25,4f13931 with the release 1.1 build; fill-hold-sweep at fast and typ with none/quarter/half/all of the fill; worst hold falls at every step; 7 of 267 pins under 0.1 ns turn and none ends over 0.0009 ns below its worse end,flat,routed,,,0.015,,,
