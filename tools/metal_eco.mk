@@ -81,7 +81,8 @@ $(addsuffix -metal,$(METAL_CHECKS)): %-metal: $(METAL_CHECK_FILES)
 	$(MAKE) --no-print-directory $(foreach file,$(METAL_CHECK_FILES),-o $(file)) $* $(METAL_CHECK_VARS)
 
 # flat timing with the fill of both levels as grounded shapes
-$(eval $(call fill_parasitics,rrf_top,$(METAL_ECO_DIR),$(TOP_DIR),$(ENGINE_ECO_LEF)))
+$(eval $(call fill_lists,$(METAL_ECO_DIR)))
+$(eval $(call fill_parasitics,rrf_top,$(METAL_ECO_DIR),$(TOP_DIR),$(ENGINE_ECO_LEF),))
 METAL_FILL_PARASITICS := $(ENGINE_ECO_DIR)/fill_parasitics/slow.spef $(METAL_ECO_DIR)/fill_parasitics/slow.spef
 check-fill-timing-metal: $(METAL_CHECK_FILES) $(METAL_FILL_PARASITICS)
 	$(MAKE) --no-print-directory $(foreach file,$(METAL_CHECK_FILES) $(METAL_FILL_PARASITICS),-o $(file)) check-flat-timing \
