@@ -10,6 +10,7 @@ include eco/kit.mk
 include eco/pairing_status.mk
 include tools/eco.mk
 include tools/metal_eco.mk
+include eco/masks.mk
 include tools/handoff.mk
 
 .PHONY: help test vectors ci-flow early clean picture signoff signoff-layout-engine signoff-layout-top \
