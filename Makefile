@@ -93,7 +93,9 @@ SIGNOFF_STEPS := \
 	signoff-top-metal-eco:metal-eco,signoff-engine-eco:signoff-top-metal-eco \
 	check-parasitics-metal:metal-eco:check-parasitics-metal \
 	$(foreach check,$(SIGNOFF_ECO_CHECKS),$(check)-metal:check-parasitics-metal:$(check)-metal) \
-	check-fill-timing-metal:metal-eco,check-parasitics-metal:check-fill-timing-metal
+	check-fill-timing-metal:metal-eco,check-parasitics-metal:check-fill-timing-metal \
+	metal-eco-masks:metal-eco,eco-fill-top:metal-eco-masks \
+	mask-compare-case:eco-fill-top:mask-compare-case
 
 signoff-layout-engine: gds-engine views-engine
 signoff-layout-top: gds-top

@@ -51,3 +51,7 @@ mask-compare-case: $(foreach case,$(MASK_CASES),$(MASK_CASE_DIR)/$(case).gds)
 	line=$$(grep -x "FAIL layer 255/0 is not in the kit's layer table" $$report) \
 		|| { echo "FAIL case unknown_layer: no FAIL line for 255/0 in $$report"; exit 1; }; \
 	echo "PASS case unknown_layer: $$line"
+
+# release 1.2's top against release 1.1's, both filled: only metal and via masks may
+# differ, and masks.txt lists the ones that do
+$(eval $(call mask_compare,metal-eco-masks,$(TOP_ECO_GDS),$(METAL_ECO_GDS),$(METAL_ECO_DIR)/masks))
