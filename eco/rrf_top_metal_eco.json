@@ -75,7 +75,7 @@
     "plusargs": [
       "+test=workload",
       "+test=directed",
-      "+test=overflow",
+      "+test=overflow,short_events",
       "+test=rows16",
       "+test=stress +seed=1",
       "+test=stress +seed=2",
@@ -84,7 +84,7 @@
       "+test=both_resets",
       "+test=registers",
       "+test=counterexamples",
-      "+test=short_events"
+      "+test=pairing"
     ]
   },
   "spec": "doc/specification.rst",
