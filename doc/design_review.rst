@@ -186,3 +186,68 @@ Second review
        request; the minimum ``presetn`` length covers completion of an access.
      - ``test=apb_reset``, ``test=both_resets``; the RTL simulation cannot show a
        partial clear, so the structure is also held by the crossings check
+
+Metal-only ECO of the top (release 1.2)
+---------------------------------------
+
+The plan of the pairing-status change and its metal-only patch was reviewed before
+the RTL and the patch were written. The bench cases are in the patched testbench
+(``eco/pairing_status_tb.patch``), run ``test=pairing`` at the level
+``rrf_top_metal_eco``, which prints each case's name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-16
+     - After a dispatch the seed buffer drops its head for about five cycles while
+       it fetches the next seed, so a bit taken from the head showed a missing seed
+       in those cycles of a draining backlog; a pointer difference alone misses a
+       claimed seed.
+     - high
+     - Both bits count the seed being fetched (``read_claimed | read_start``), so
+       neither changes between a dispatch and the next head.
+     - ``test=pairing``: STATUS read back to back through the drain of a 16-event
+       backlog at a correct stop, and reads started at each clk offset of a
+       dispatch, each read checked against the values before and after it
+   * - DR-17
+     - "Only spare cells are reconnected" left the new values no way into the
+       read-response registers, so the stage could not finish.
+     - high
+     - The pins taken over are named: the D pins of the read-response registers of
+       read data bits 0 to 2. The stage fails on any other changed pin.
+     - ``make metal-eco-case`` (tests/cases/metal_eco_one_pin_more.tcl, a patch that
+       also moves bit 3's D pin); the stage's change list in runs/metal_eco.rst
+   * - DR-18
+     - A patch cut from the resynthesized netlist needed the whole read multiplexer,
+       more muxes than all the top's groups hold, and sweeping its dead gates would
+       remove cells.
+     - medium
+     - The difference is written by hand at the three capture points, 22 gates, and
+       proved against the patched RTL's synthesis with the kit-update ECO's swaps.
+     - ``equiv``, ``rtl`` and ``frozen`` at ``rrf_top_metal_eco``; the own
+       equivalence check of the routed netlist with the patched RTL
+   * - DR-19
+     - Clearing ``run`` before the sources were held discarded the seeds that had
+       not yet started, so the check reported a missing seed that upstream never
+       lost, and later events paired with the wrong seeds.
+     - medium
+     - The stop holds both sources at one event boundary with ``run`` set, reads the
+       bits, and only then clears ``run``; the interface says what clearing it first
+       does.
+     - ``test=pairing``, cases "extra seed", "lost hit packet", "lost seed", "streams
+       apart with run set" (three events apart, no false slip) and "run cleared
+       first" (the documented slip and the shifted tracks after restart)
+   * - DR-20
+     - A lost hit packet and a later lost seed leave the counts equal, so both bits
+       read 0 while the events between were mispaired.
+     - low
+     - The interface says the bits show the net difference at the stop and the
+       track numbers stay the check for mispaired events.
+     - ``test=pairing``, case "cancelling slips" (both bits 0, the events between
+       carrying the track of the seed before their own)

@@ -122,16 +122,20 @@ two read-only bits to ``STATUS`` that let software check the pairing at a stop.
 Revision 1 (``ID`` 0x52524601, releases 1.0 and 1.1) reads both bits as 0.
 
 - Bit 1 ``seed_stored`` is 1 while a stored seed has not yet left with its event.
-- Bit 2 ``event_waiting`` is 1 while a stored event has no stored seed.
+- Bit 2 ``event_waiting`` is 1 while an event is stored and no seed is stored.
 
 A seed counts from the cycle in which the seed buffer has written it, a few ``clk``
 cycles after its last beat is accepted, until its event is dispatched to an engine.
 After a dispatch the seed buffer fetches the next seed's words from its memory for
 about five cycles; that seed counts as stored during the fetch, so that neither bit
 changes between one dispatch and the next head. An event counts from the cycle in
-which its descriptor is stored until it is dispatched. The bits show the net
-difference of the two counts: with events and seeds both stored, ``seed_stored``
-is 1 and ``event_waiting`` is 0, and the two are paired as engines come free.
+which its descriptor is stored until it is dispatched. While events and seeds are
+both stored, ``seed_stored`` is 1 and ``event_waiting`` is 0, whatever the counts,
+because the two are paired as engines come free. Only at a stop, once every event
+that has a seed has been dispatched, do the bits give the sign of the difference of
+the two counts. At most 14 events wait in the top, since the descriptor queue takes
+an event only with three entries free, and the hit input then stalls
+(``s_hit_tready`` low).
 
 The check at a stop:
 
