@@ -13,7 +13,7 @@ include tools/metal_eco.mk
 include eco/masks.mk
 include tools/handoff.mk
 
-.PHONY: help test vectors ci-flow early clean picture signoff signoff-layout-engine signoff-layout-top \
+.PHONY: help test test-top test-engine test-top-metal-eco vectors ci-flow early clean picture signoff signoff-layout-engine signoff-layout-top \
 	signoff-engine signoff-top signoff-engine-eco signoff-top-eco signoff-top-metal-eco
 
 help:
@@ -32,9 +32,17 @@ vectors:
 	$(PYTHON) model/gen_vectors.py --check
 	$(PYTHON) model/gen_vectors.py
 
+# the three levels with their own RTL side by side, each one's output kept together
 test: metal-eco-src
+	$(MAKE) --no-print-directory -j 3 -O test-top test-engine test-top-metal-eco
+
+test-top:
 	signoff run signoff/rrf_top.toml --only lock,design,bench,coverage,mutants --out build/signoff-test/rrf_top
+
+test-engine:
 	signoff run signoff/rrf_engine.toml --only lock,design,bench,coverage --out build/signoff-test/rrf_engine
+
+test-top-metal-eco: metal-eco-src
 	signoff run signoff/rrf_top_metal_eco.toml --only lock,design,bench,coverage,mutants \
 		--out build/signoff-test/rrf_top_metal_eco
 
