@@ -11,9 +11,23 @@ receives. Port formats are in :doc:`interface` and the physical plan in
 Views
 -----
 
-``make handoff`` builds the views of both levels, for the frozen design and for the
-kit-update ECO, into ``build/handoff/frozen/LEVEL/`` and ``build/handoff/eco/LEVEL/``
-(``make handoff-frozen`` and ``make handoff-eco`` build one half). The ECO half reads
+``make handoff`` builds three sets of views. Each set is one revision of the block,
+which software reads in ``ID`` (doc/interface.rst):
+
+====================================  ==========  ==========================================
+folder                                revision    contents
+====================================  ==========  ==========================================
+``build/handoff/frozen/LEVEL/``       1           the frozen design, releases 1.0 and 1.1
+``build/handoff/eco/LEVEL/``          1           the kit-update ECO, release 1.1
+``build/handoff/metal_eco/rrf_top/``  2           the metal-only ECO of the top, release 1.2
+====================================  ==========  ==========================================
+
+The metal-only set holds only the top: its partition is the kit-update ECO's, whose
+views are those in ``build/handoff/eco/rrf_engine``, and it is read with the updated
+kit like the ECO set. Its GDS differs from the kit-update ECO's top in metal and via
+layers only (Metal1 to Metal5, Via1 to Via4), so a chip built on release 1.1's top
+changes those masks alone (``make handoff-frozen``, ``make handoff-eco`` and ``make
+handoff-metal-eco`` build one set). The ECO half reads
 its layouts and the updated kit from folders that can be set on make's command line.
 It carries the updated kit's views. Its LEF, Liberty and parasitics, the partition's
 included, are written with the updated kit's LEF, Liberty and extraction rules, so the
