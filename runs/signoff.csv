@@ -57,3 +57,18 @@ rrf_top_eco,setup_slack_ns,0.436644
 rrf_top_eco,synth_cells,17126
 rrf_top_eco,timed_endpoints,19010
 rrf_top_eco,wire_length_um,1.85442e+06
+rrf_top_metal_eco,bench_cycles_per_event,369
+rrf_top_metal_eco,bench_rows16_cycles_per_event,446
+rrf_top_metal_eco,cell_area_um2,454578
+rrf_top_metal_eco,core_area_um2,6.07978e+06
+rrf_top_metal_eco,die_area_um2,6.07978e+06
+rrf_top_metal_eco,excepted_endpoints,3624
+rrf_top_metal_eco,exceptions,11
+rrf_top_metal_eco,hold_slack_ns,0.085684
+rrf_top_metal_eco,max_delays_ns,6.25
+rrf_top_metal_eco,period_ns,6.25
+rrf_top_metal_eco,power_mw,217.199
+rrf_top_metal_eco,setup_slack_ns,0.331265
+rrf_top_metal_eco,synth_cells,17053
+rrf_top_metal_eco,timed_endpoints,19010
+rrf_top_metal_eco,wire_length_um,1.85805e+06
