@@ -320,7 +320,7 @@ address    name             type  reset     fields
 0x000      ID               RO    see       52524601 (revision 1), 52524602 (revision 2)
 0x004      CONTROL          RW    0         bit 0 run
 0x008      STATUS           RO    0         bit 0 idle: no event stored, in an engine or waiting to leave;
-                                          revision 2: bit 1 seed_stored, bit 2 event_waiting (Pairing check)
+                                            revision 2: bit 1 seed_stored, bit 2 event_waiting (Pairing check)
 0x00C      BRIDGE_STATUS    see   0         bit 0 core reset seen (W1C), bit 1 core in reset (RO)
 0x010      COUNTS           RO    0         bits 15:0 events stored, bits 31:16 results sent
 0x014      MIN_HITS         RW    4         bits 7:0
