@@ -42,7 +42,8 @@ test-top:
 test-engine:
 	signoff run signoff/rrf_engine.toml --only lock,design,bench,coverage --out build/signoff-test/rrf_engine
 
-test-top-metal-eco: metal-eco-src
+# the metal ECO level is timed on the updated kit, which the sign-off configuration names
+test-top-metal-eco: metal-eco-src kit
 	signoff run signoff/rrf_top_metal_eco.toml --only lock,design,bench,coverage,mutants \
 		--out build/signoff-test/rrf_top_metal_eco
 
