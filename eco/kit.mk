@@ -14,6 +14,7 @@ KIT_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(KIT
 
 # the list of banned masters is written last, so it stands for the whole kit
 $(KIT_BANNED): eco/kit_update.tcl
+	@mkdir -p $(KIT_DIR)
 	$(KIT_TCLSH) eco/kit_update.tcl $(KIT_DIR) > $(KIT_DIR).log 2>&1 || { cat $(KIT_DIR).log; exit 1; }
 	@cat $(KIT_DIR).log
 
