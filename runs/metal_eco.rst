@@ -75,7 +75,10 @@ ports, pins, pin order and outline kept, ``slack``, ``antenna``, ``routing``,
 netlist with the patched RTL, hold area (0.220% of the block, the top 0.966%), flat
 timing (setup +0.097 ns at the slow corner, hold +0.024 ns at the fast one, both on
 the partition's paths, as at the kit-update ECO), and flat timing with both levels'
-fill grounded (setup +0.027 ns, hold +0.015 ns). The release run's figures are in runs/release_signoff.rst.
+fill grounded (setup +0.027 ns, hold +0.015 ns). Bit 1's new path, from
+``request_address[8]`` to ``response_read_data[1]``, is the flat check's path group
+entry in both runs: +0.332 ns without the fill and +0.282 ns with it, at the slow
+corner (``build/checks/metal_eco*/flat_timing/flat.slow.shift.log``). The release run's figures are in runs/release_signoff.rst.
 
 The fill redone around the new wires changes Metal2 to Metal5 only: Activ, GatPoly
 and Metal1 have the same shape counts and densities as release 1.1's, and the drawn

@@ -66,3 +66,6 @@ kit_update_whatif_release_swapped,2026-12-25,1ed6784 with the release 1.1 build;
 fill_timing_quarter,2026-12-25,4f13931 with the release 1.1 build; check-fill-timing FILL_SHARE=_quarter (every fourth fill rectangle grounded); flat setup slow and hold fast,flat,routed,0.083,0.000,0.021,,,
 fill_timing_half,2026-12-25,4f13931 with the release 1.1 build; check-fill-timing FILL_SHARE=_half (every second fill rectangle grounded); flat setup slow and hold fast,flat,routed,0.063,0.000,0.019,,,
 fill_hold_sweep,2026-12-25,4f13931 with the release 1.1 build; fill-hold-sweep at fast and typ with none/quarter/half/all of the fill; worst hold falls at every step; 7 of 267 pins under 0.1 ns turn and none ends over 0.0009 ns below its worse end,flat,routed,,,0.015,,,
+metal_eco_mux,2026-12-25,a7d575e with the release 1.1 build; metal-only patch with a MUX2 on every response D and the capture enable's root; worst new path bit 1,rrf_top_metal_eco,routed,-0.091,,0.104,,0,
+metal_eco,2026-12-25,238d81e with the release 1.1 build; bit 1 ends in INV2 and NAND2 and each group takes a buffered copy of the capture enable; 22 spares; 70 existing nets rewired,rrf_top_metal_eco,routed,0.332,0.000,0.104,,0,
+metal_eco_signoff,2026-12-25,238d81e with the release 1.1 build; signoff run --only logic timing layout decks; all 23 checks passed,rrf_top_metal_eco,final,0.331,,0.086,,0,454578
