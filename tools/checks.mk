@@ -38,6 +38,8 @@ SIM_MODELS := +define+FUNCTIONAL $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 SIM_TIMEOUT_S ?= 900
 EQUIVALENCE_BUDGET_S ?= 600
+# plusargs of the top's four-state run, a file, or nothing
+XPROP_TOP_ARGS ?=
 
 CHECK_ENV := FLOW_ENGINE_VIEWS=$(ENGINE_VIEWS)
 
@@ -72,8 +74,8 @@ endef
 check-xprop: $(ENGINE_NETLIST) $(TOP_NETLIST) $(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST)
 	$(call simulation,xprop/rrf_engine_synthesized,xprop_engine_tb,$(ENGINE_NETLIST) tests/xprop_engine_tb.sv,,XPROP PASS)
 	$(call simulation,xprop/rrf_engine_last,xprop_engine_tb,$(CHECK_ENGINE_NETLIST) tests/xprop_engine_tb.sv,,XPROP PASS)
-	$(call simulation,xprop/rrf_top_synthesized,xprop_top_tb,$(ENGINE_NETLIST) $(TOP_NETLIST) tests/xprop_top_tb.sv,,XPROP PASS)
-	$(call simulation,xprop/rrf_top_last,xprop_top_tb,$(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST) tests/xprop_top_tb.sv,,XPROP PASS)
+	$(call simulation,xprop/rrf_top_synthesized,xprop_top_tb,$(ENGINE_NETLIST) $(TOP_NETLIST) tests/xprop_top_tb.sv,$(XPROP_TOP_ARGS),XPROP PASS)
+	$(call simulation,xprop/rrf_top_last,xprop_top_tb,$(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST) tests/xprop_top_tb.sv,$(XPROP_TOP_ARGS),XPROP PASS)
 
 # chains traced in the last netlists and held against the stitch record, then flushed
 check-scan: $(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST)

@@ -62,7 +62,7 @@ metal-eco-case: $(TOP_ECO_DIR)/final.odb flow/metal_eco.tcl tests/cases/metal_ec
 
 # the own checks at the metal ECO level: the kit-update ECO's partition under the
 # patched top, whose equivalence is proved against the patched RTL and its synthesis
-METAL_CHECK_FILES := $(METAL_ECO_DIR)/final.v $(METAL_ECO_DEF) $(METAL_ECO_SYNTH)/synth.v $(ENGINE_ECO_DIR)/final.v \
+METAL_CHECK_FILES := eco/revision2.args $(METAL_ECO_DIR)/final.v $(METAL_ECO_DEF) $(METAL_ECO_SYNTH)/synth.v $(ENGINE_ECO_DIR)/final.v \
 	$(ENGINE_ECO_DEF) $(ENGINE_ECO_LEF) $(ENGINE_ECO_LIBS) $(ENGINE_NETLIST) $(ENGINE_ROUTED_DEF) $(TOP_ROUTED_DEF) \
 	$(ENGINE_LEF) $(ENGINE_LIBS) $(METAL_ECO_RTL)
 METAL_CHECK_VARS = CHECK_STAGE=routed CHECK_BUILD=$(CHECK_BUILD)/metal_eco \
@@ -70,7 +70,7 @@ METAL_CHECK_VARS = CHECK_STAGE=routed CHECK_BUILD=$(CHECK_BUILD)/metal_eco \
 	CHECK_ENGINE_DEF=$(ENGINE_ECO_DEF) CHECK_TOP_DEF=$(METAL_ECO_DEF) \
 	CHECK_ENGINE_STAGES=$(ENGINE_DIR)/stages CHECK_TOP_STAGES=$(METAL_ECO_SYNTH)/stages \
 	CHECK_ENGINE_CHAINS=$(ENGINE_DIR)/scan_chains.txt CHECK_TOP_CHAINS=$(TOP_DIR)/scan_chains.txt \
-	TOP_NETLIST=$(METAL_ECO_SYNTH)/synth.v TOP_RTL="$(METAL_ECO_RTL)" \
+	TOP_NETLIST=$(METAL_ECO_SYNTH)/synth.v TOP_RTL="$(METAL_ECO_RTL)" XPROP_TOP_ARGS=eco/revision2.args \
 	ENGINE_LEF=$(ENGINE_ECO_LEF) ENGINE_LIBS="$(ENGINE_ECO_LIBS)" \
 	CHECK_ENV="FLOW_ENGINE_VIEWS=$(ENGINE_ECO_VIEWS) EXTRACT_KIT=$(KIT_DIR)"
 METAL_CHECKS := check-parasitics check-equivalence check-xprop check-scan check-hold-area check-flat-timing
