@@ -10,7 +10,8 @@ module xprop_top_tb;
   localparam int WATCHDOG_CLK_CYCLES = 40000;
   localparam logic [11:0] ID_ADDRESS = 12'h000;
   localparam logic [11:0] CONTROL_ADDRESS = 12'h004;
-  localparam logic [31:0] ID_VALUE = 32'h52524601;
+  // revision 1 unless +identifier=HEX names another (the metal-only ECO is revision 2)
+  logic [31:0] id_value = 32'h52524601;
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -161,8 +162,9 @@ module xprop_top_tb;
     repeat (400) @(posedge clk);
 
     apb_access(1'b0, ID_ADDRESS, '0, read_data);
-    if (read_data !== ID_VALUE) begin
-      $error("ID read %h, expected %h", read_data, ID_VALUE);
+    void'($value$plusargs("identifier=%h", id_value));
+    if (read_data !== id_value) begin
+      $error("ID read %h, expected %h", read_data, id_value);
     end
     apb_access(1'b1, CONTROL_ADDRESS, 32'd1, read_data);
 

@@ -1,0 +1,1 @@
++identifier=52524602
