@@ -1,6 +1,77 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``694bd80``. It adds revision 2 of the top
+(``ID`` 0x52524602), whose ``STATUS`` bits 1 and 2 let software check the pairing of
+events and seeds at a stop (doc/interface.rst, Pairing check), as a metal-only ECO
+of release 1.1's top on its spare cells: the new level ``rrf_top_metal_eco``. The
+four released levels, their builds and their figures are those of release 1.1. One
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of the commit, with an
+empty build folder, rebuilt every level to GDS and gave SIGNOFF PASS at all five
+levels with every own check passing (runs/release_signoff.rst).
+
+Changes
+~~~~~~~
+
+- Function: ``STATUS`` bit 1 ``seed_stored`` and bit 2 ``event_waiting``, both 0
+  after ``rst_n`` and kept through ``presetn``; the stop that uses them holds both
+  sources at one event boundary with ``run`` set, and only then clears ``run``.
+  The RTL and the bench's new cases are patches in ``eco/`` on copies of the
+  frozen RTL and testbench (test=pairing; overflow and short events now share one
+  run, because sign-off takes at most twelve).
+- Metal-only patch: 22 spare gates of five of the top's 32 groups, three existing
+  pins moved (the D pins of the read-response registers of read data bits 0 to 2),
+  no cell added, removed, moved or resized. 92 nets have new wiring: 22 new ones,
+  27 that the patch touched and 43 that the router moved beside them
+  (runs/metal_eco.rst).
+- Masks: Metal1 to Metal5 and Via1 to Via4 change, drawn and fill. No front-end
+  layer, and neither TopMetal layer nor their vias, differs from release 1.1's top
+  (``make metal-eco-masks``).
+- Timing: sign-off at the new level gives setup +0.331 ns and hold +0.086 ns; the
+  new paths into the three registers have +0.332 ns or more of setup and +0.378 ns
+  or more of hold, and bit 1's, the worst, keeps +0.282 ns with the fill grounded.
+  Flat timing with the ECO partitions is unchanged from release 1.1, with and
+  without the fill.
+- The review findings of release 1.1: the spare stage's supply and reach checks
+  each have a bad input (``make spare-checks-case``); the what-if record's two
+  banned totals are both right, for two different layout sets, and its table now
+  says which (runs/kit_update_whatif.rst); hold on the worst paths moves one way as
+  the fill's load grows from none through a quarter and a half to all of it, as
+  measured on those layouts (runs/fill_timing.rst).
+
+Signed off
+~~~~~~~~~~
+
+=====================  ========================================  ================================
+level                  contents                                  verdict
+=====================  ========================================  ================================
+``rrf_engine``         the fitting-engine partition              SIGNOFF PASS, release run
+``rrf_top``            the top with four partitions              SIGNOFF PASS, release run
+``rrf_engine_eco``     the partition on the updated kit,         SIGNOFF PASS, release run,
+                       with spares and fill                      density included
+``rrf_top_eco``        the top on the updated kit, with          SIGNOFF PASS, release run,
+                       spares, fill and the ECO partition        density included
+``rrf_top_metal_eco``  revision 2: the top of ``rrf_top_eco``    SIGNOFF PASS, release run,
+                       with the metal-only patch                 density included
+=====================  ========================================  ================================
+
+Not signed off or not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The bits show only the net difference at a stop; two slips that cancel are not
+  seen, and the track numbers remain the check for mispaired events.
+- The bench's sweep of reads around a dispatch lands each clk offset one to three
+  times in its seed, so a one-cycle glitch of a bit may be caught by a single read.
+  A mispaired result is checked by its sequence number, hit count, track and
+  momentum only.
+- No drawn mutant fell in the new logic, so the mutant score says nothing of it.
+- The fill's timing is still measured by the project with the fill grounded;
+  sign-off times the layouts without fill.
+- The items of release 1.1 stand, but for the three findings above.
+
 Release 1.1
 -----------
 

@@ -1,6 +1,102 @@
 Release sign-off
 ================
 
+Release 1.2
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` was run in a clean clone of commit
+``694bd80`` with an empty build folder, on 15 cores, with CI running on another clone
+for its first quarter. It rebuilt the frozen design, the kit-update ECO and the
+metal-only ECO of the top from the RTL to GDS, ran ``signoff run --release`` at all
+five levels and every own check, and ended in 55 minutes 55 seconds with::
+
+   make signoff: every step passed
+
+The four released levels came out as in release 1.1: the DEF, the netlist and the
+partition's timing views of the frozen and kit-update levels are byte for byte those
+of the release 1.1 build, and their GDS equal release 1.1's on every layer (the
+mask comparison lists no changed layer), the files differing only in their date
+records. The metal-only level's DEF equals that of the working run in
+runs/metal_eco.rst.
+
+A first release run, of ``d7fb642``, gave SIGNOFF PASS at all five levels too, but
+its four-state check at the metal-only level failed: the check's top bench expected
+``ID`` revision 1. The bench now takes the expected identifier as a plusarg, which the
+metal-only level's checks set to revision 2 (``694bd80``). CI failed on that commit's
+predecessor because the ECO step's log name had outgrown the file system's limit; it
+passed on ``95578e5`` in 2,043 s with a release run beside it.
+
+Verdicts
+~~~~~~~~
+
+::
+
+   SIGNOFF PASS rrf_engine: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS rrf_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS rrf_engine_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS rrf_top_eco: 31 passed; not applicable: lock, rebuilt, faults
+   SIGNOFF PASS rrf_top_metal_eco: 31 passed; not applicable: lock, rebuilt, faults
+
+At the metal-only level the drc check ran the kit's deck with its density rules on
+the refilled GDS (``ran 590 KLayout rules, density``) and found nothing, and
+``frozen`` kept ports, base layers, pins, pin order and outline against the
+kit-update ECO's final DEF, with no cell added, removed, resized or moved and 92
+nets rerouted. The record check compared the level's figures with the rows of
+runs/signoff.csv that ``--record`` runs on the same layout wrote, and passed.
+
+Steps
+~~~~~
+
+==========================  ========  ==========================  ========
+step                        time      step                        time
+==========================  ========  ==========================  ========
+layout-engine               281 s     eco-engine                  355 s
+layout-top                  626 s     eco-views                   126 s
+signoff-engine              716 s     eco-top                     170 s
+signoff-top                 676 s     eco-fill-engine             165 s
+metal-eco                   366 s     eco-fill-top                431 s
+signoff-top-metal-eco       1,191 s   signoff-engine-eco          621 s
+``check-*-metal`` (six)     155 s     signoff-top-eco             1,221 s
+check-fill-timing-metal     40 s      ``check-*-eco`` (six)       110 s
+metal-eco-masks             15 s      check-fill-timing           70 s
+metal-eco-case and          35 s      own checks of the frozen    235 s
+mask-compare-case                     design, with their cases
+==========================  ========  ==========================  ========
+
+Metal-only level
+~~~~~~~~~~~~~~~~
+
+==================================  =============================================
+figure                              value
+==================================  =============================================
+sign-off setup, slow                +0.331 ns (bit 1's new path)
+sign-off hold, fast                 +0.086 ns (shift mode)
+new paths, setup and hold           bit 0 +0.791 and +0.378 ns, bit 1 +0.332 and
+                                    +0.410 ns, bit 2 +0.933 and +0.486 ns
+flat setup and hold                 +0.097 ns, +0.024 ns
+flat with the fill, grounded        +0.027 ns, +0.015 ns; bit 1's path +0.282 ns
+insertion, skew                     2.901 ns (1.624 ns in a partition), 0.386 ns
+SRAM clock leads                    0.704 to 0.766 ns (0.717 to 0.782 ns with fill)
+hold cells                          0.220% of the block (top 0.966%)
+IR drop                             0.202%
+spare cells used                    22 of 512, in groups 01, 13, 20, 28 and 32
+pins moved                          3 (D of response_read_data[0], [1], [2])
+nets rewired                        92: 22 new, 27 touched, 43 moved beside them
+masks changed                       Metal1 to Metal5, Via1 to Via4
+equivalence with the patched RTL    proved (routed netlist, by the own check)
+bench, coverage, mutants            12 runs, 99.6% and 98.9%, 93.3% and 85.0%
+workload                            369 cycles an event
+==================================  =============================================
+
+Each new bad input failed as it must::
+
+   PASS case metal_eco_one_pin_more: u_config_cdc.response_read_data[3]$_DFFE_PP_/D changed its net from u_config_cdc._0295_ to pairing_bit2_d, and it is neither a used spare's pin nor a pin that the change takes over
+   PASS case moved_cell: fails on Activ.drawing GatPoly.drawing Cont.drawing pSD.drawing NWell.drawing
+   PASS case added_metal: passes with Metal3.drawing alone changed, 1 polygon, 0.800 um2
+   PASS case unknown_layer: FAIL layer 255/0 is not in the kit's layer table
+   PASS case spares_supply_other_net: spares: spare_01_inv_2_1/VDD is not on VDD
+   PASS case spares_register_out_of_reach: spares: u_far_q/Q lies 369.1 um from its nearest group, past the reach of 319.0 um
+
 Release 1.1
 -----------
 
