@@ -55,7 +55,9 @@ reported no violation and check_antennas none, so no net needed a second route.
 Compared with the start's DEF, 70 existing nets have new wiring, 27 of them touched
 by the patch and 43 neighbours that the router moved to make room; no clock net is
 among them (``reports/metal_eco_nets.txt``). The stage's pin check listed exactly the
-three D pins as moved, and the 22 spares' 62 pins as wired.
+three D pins as moved, and the 22 spares' 62 pins as wired. The change list (spares
+used, pins moved, nets, masks) is runs/metal_eco_changes.txt, written by ``make
+metal-eco-changes`` on a build whose metal-only DEF equals the release run's.
 
 The patch that also moves bit 3's D pin (``make metal-eco-case``) stops the stage
 before routing::
