@@ -24,7 +24,8 @@ its four-state check at the metal-only level failed: the check's top bench expec
 ``ID`` revision 1. The bench now takes the expected identifier as a plusarg, which the
 metal-only level's checks set to revision 2 (``694bd80``). CI failed on that commit's
 predecessor because the ECO step's log name had outgrown the file system's limit; it
-passed on ``95578e5`` in 2,043 s with a release run beside it.
+passed on ``95578e5`` in 2,043 s with a release run beside it, and alone on
+``7ec1221`` (the release commit with this record) in 1,390 s.
 
 Verdicts
 ~~~~~~~~
