@@ -8,6 +8,7 @@ include tools/checks.mk
 include model/model.mk
 include eco/kit.mk
 include eco/pairing_status.mk
+include eco/low_power.mk
 include tools/eco.mk
 include tools/metal_eco.mk
 include eco/masks.mk

@@ -1,0 +1,59 @@
+STA ?= sta
+LOW_POWER_ESTIMATE ?= $(FLOW_BUILD)/low_power_estimate
+LOW_POWER_CASES := $(LOW_POWER_ESTIMATE)-cases
+
+# the release build that the estimate reads: the kit-update ECO levels and their sign-off runs
+RELEASE_FLOW ?= $(FLOW_BUILD)
+RELEASE_SIGNOFF ?= build/signoff
+RELEASE_KIT ?= $(KIT_DIR)
+RELEASE_ENGINE_NETLIST ?= $(RELEASE_FLOW)/rrf_engine_eco/final.v
+RELEASE_TOP_NETLIST ?= $(RELEASE_FLOW)/rrf_top_eco/final.v
+RELEASE_ENGINE_VIEW ?= $(RELEASE_FLOW)/rrf_engine_eco/views/rrf_engine_typ.lib
+RELEASE_ENGINE_SIGNOFF ?= $(RELEASE_SIGNOFF)/rrf_engine_eco
+RELEASE_TOP_SIGNOFF ?= $(RELEASE_SIGNOFF)/rrf_top_eco
+RELEASE_CELL_LIB ?= $(RELEASE_KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+RELEASE_SRAM_LIB ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+
+GATING_REGISTERS = $(PYTHON) flow/gating_registers.py --liberty $(RELEASE_CELL_LIB)
+
+.PHONY: low-power-estimate low-power-estimate-case
+
+low-power-estimate:
+	@mkdir -p $(LOW_POWER_ESTIMATE)
+	$(GATING_REGISTERS) --netlist $(RELEASE_ENGINE_NETLIST) --activity $(RELEASE_ENGINE_SIGNOFF)/activity/activity.tcl \
+		--clock clk --out $(LOW_POWER_ESTIMATE)/rrf_engine_registers.tsv --out-tree $(LOW_POWER_ESTIMATE)/rrf_engine_tree.tsv
+	$(GATING_REGISTERS) --netlist $(RELEASE_TOP_NETLIST) --activity $(RELEASE_TOP_SIGNOFF)/activity/activity.tcl \
+		--clock clk --clock pclk --out $(LOW_POWER_ESTIMATE)/rrf_top_registers.tsv --out-tree $(LOW_POWER_ESTIMATE)/rrf_top_tree.tsv
+	ESTIMATE_OUT=$(LOW_POWER_ESTIMATE) ESTIMATE_LEVELS="ENGINE TOP" ESTIMATE_PARTITION_COPIES=4 \
+	ESTIMATE_SUBTREE_BUFFER=sg13g2_buf_2 \
+	ESTIMATE_LIBS="$(RELEASE_CELL_LIB) $(RELEASE_SRAM_LIB) $(RELEASE_ENGINE_VIEW)" \
+	ESTIMATE_ENGINE_DESIGN=rrf_engine ESTIMATE_ENGINE_CLOCKS=clk ESTIMATE_ENGINE_NETLIST=$(RELEASE_ENGINE_NETLIST) \
+	ESTIMATE_ENGINE_SPEF=$(RELEASE_ENGINE_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
+	ESTIMATE_ENGINE_ACTIVITY=$(RELEASE_ENGINE_SIGNOFF)/activity/activity.tcl \
+	ESTIMATE_ENGINE_INSTANCES=$(RELEASE_ENGINE_SIGNOFF)/power/instances.tsv \
+	ESTIMATE_ENGINE_REGISTERS=$(LOW_POWER_ESTIMATE)/rrf_engine_registers.tsv ESTIMATE_ENGINE_TREE=$(LOW_POWER_ESTIMATE)/rrf_engine_tree.tsv \
+	ESTIMATE_TOP_DESIGN=rrf_top ESTIMATE_TOP_CLOCKS="clk pclk" ESTIMATE_TOP_NETLIST=$(RELEASE_TOP_NETLIST) \
+	ESTIMATE_TOP_SPEF=$(RELEASE_TOP_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
+	ESTIMATE_TOP_ACTIVITY=$(RELEASE_TOP_SIGNOFF)/activity/activity.tcl \
+	ESTIMATE_TOP_INSTANCES=$(RELEASE_TOP_SIGNOFF)/power/instances.tsv \
+	ESTIMATE_TOP_REGISTERS=$(LOW_POWER_ESTIMATE)/rrf_top_registers.tsv ESTIMATE_TOP_TREE=$(LOW_POWER_ESTIMATE)/rrf_top_tree.tsv \
+	$(STA) -no_init -no_splash -threads 1 -exit flow/gating_estimate.tcl > $(LOW_POWER_ESTIMATE).log 2>&1 \
+		|| { grep -v '^Warning' $(LOW_POWER_ESTIMATE).log; exit 1; }
+	@grep -v '^Warning' $(LOW_POWER_ESTIMATE).log | grep -v '^$$' | tail -n +5
+
+# runs/low_power_estimate.txt is the summary of a run on the release 1.2 build
+runs/low_power_estimate.txt: FORCE
+	$(MAKE) --no-print-directory low-power-estimate
+	cp $(LOW_POWER_ESTIMATE)/summary.txt $@
+
+# an activity that names no clock, where the estimate must stop
+low-power-estimate-case:
+	@mkdir -p $(LOW_POWER_CASES)
+	@if $(GATING_REGISTERS) --netlist tests/cases/low_power_one_register.v --activity tests/cases/low_power_no_clock_activity.tcl \
+		--clock clk --out $(LOW_POWER_CASES)/registers.tsv --out-tree $(LOW_POWER_CASES)/tree.tsv > $(LOW_POWER_CASES)/no_clock.log 2>&1; then \
+		echo "FAIL case low_power_no_clock_activity: the estimate passed"; exit 1; \
+	elif grep -q 'FAIL gating_registers: the activity names no clock' $(LOW_POWER_CASES)/no_clock.log; then \
+		echo "PASS case low_power_no_clock_activity: $$(grep -m 1 FAIL $(LOW_POWER_CASES)/no_clock.log)"; \
+	else \
+		echo "FAIL case low_power_no_clock_activity: failed, but not for the missing clock (see $(LOW_POWER_CASES)/no_clock.log)"; exit 1; \
+	fi
