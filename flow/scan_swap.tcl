@@ -34,4 +34,10 @@ foreach inst [$block getInsts] {
 }
 puts "scan swap: $swapped flops"
 
+if {$scan_gate_enable} {
+    source flow/scan_gates.tcl
+    connect_gate_enables $block $scan_gate_masters
+    check_gate_enables $block $scan_gate_masters $scan_gate_minimum
+}
+
 write_db $build/4_scan_swap.odb

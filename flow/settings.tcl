@@ -39,6 +39,11 @@ set scan_twins {
     sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 set scan_flops {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1}
+# a level synthesized with inferred clock gates sets scan_gate_enable, and its scan
+# swap then puts every gate's test enable on scan_en and fails below the minimum count
+set scan_gate_masters {sg13g2_slgcp_1}
+set scan_gate_enable 0
+set scan_gate_minimum 1
 
 # macros
 set macro_halo 10.0
