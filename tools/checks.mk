@@ -189,3 +189,61 @@ check-cases: $(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_ENGINE_PARASIT
 # both levels' parasitics, ahead of the checks that read them
 .PHONY: check-parasitics
 check-parasitics: $(CHECK_ENGINE_PARASITICS)/slow.spef $(CHECK_TOP_PARASITICS)/slow.spef
+
+# the scan stage's clock gate check, run alone on a netlist or a DEF
+SCAN_GATES_CASES := $(CHECK_BUILD)/scan_gates
+SCAN_GATES_NETLIST ?= $(SCAN_GATES_CASES)/connected.v
+SCAN_GATES_LEVEL ?= rrf_engine
+SCAN_GATES_MINIMUM ?= 3
+scan_gates = FLOW_LEVEL=$(SCAN_GATES_LEVEL) FLOW_BUILD=$(SCAN_GATES_CASES) $(CHECK_ENV) SCAN_GATES_MINIMUM=$(SCAN_GATES_MINIMUM) \
+	SCAN_GATES_INPUT=$(1) $(2) $(LAYPNR) -threads 1 -exit checks/scan_gates.tcl
+
+# the small gated netlist of tests/cases as synthesis leaves it, with the scan stage's connection
+$(SCAN_GATES_CASES)/connected.v: tests/cases/scan_gates_engine.v flow/scan_gates.tcl checks/scan_gates.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	$(call scan_gates,$<,SCAN_GATES_WRITE=$@) $(call logged,$(@D)/connect.log)
+
+# the check must fail on a netlist with one inferred gate's test enable tied low, on the
+# small netlist as synthesized and on too few gates, and pass on SCAN_GATES_NETLIST
+.PHONY: scan-gates-case scan-gates-flush-case scan-flush-engine
+scan-gates-case: CASES := $(SCAN_GATES_CASES)/cases
+scan-gates-case: $(SCAN_GATES_NETLIST)
+	@rm -rf $(CASES)
+	@mkdir -p $(CASES)
+	@sed -f tests/cases/scan_gates_tied_low.sed $(SCAN_GATES_NETLIST) > $(CASES)/tied_low.v; \
+	cmp -s $(SCAN_GATES_NETLIST) $(CASES)/tied_low.v && { echo "FAIL case scan_gates_tied_low: the edit matched nothing"; exit 1; }; \
+	status=0; \
+	$(call expect_failure,scan_gates_tied_low,$(call scan_gates,$(CASES)/tied_low.v),FAIL scan gates: 1 of [0-9]* gates not on scan_en: .*SCE on scan_gate_case_low.*tied low by scan_gate_case_tie) \
+	$(call expect_failure,scan_gates_synthesized,$(call scan_gates,tests/cases/scan_gates_engine.v,SCAN_GATES_MINIMUM=3),FAIL scan gates: 2 of 3 gates not on scan_en) \
+	$(call expect_failure,scan_gates_too_few,$(call scan_gates,$(SCAN_GATES_NETLIST),SCAN_GATES_MINIMUM=1000000),at least 1000000 expected) \
+	if $(call scan_gates,$(SCAN_GATES_NETLIST)) > $(CASES)/scan_gates_good.log 2>&1 && grep -q '^PASS scan gates' $(CASES)/scan_gates_good.log; then \
+		echo "PASS case scan_gates_good: $$(grep -m 1 '^scan gates: .* on scan_en' $(CASES)/scan_gates_good.log)"; \
+	else \
+		echo "FAIL case scan_gates_good: the check failed (see $(CASES)/scan_gates_good.log)"; status=1; \
+	fi; \
+	exit $$status
+
+# the flush through chains traced in one netlist
+SCAN_FLUSH_NETLIST ?= tests/cases/scan_gates_engine.v
+scan-flush-engine: $(SCAN_FLUSH_NETLIST)
+	@mkdir -p $(CHECK_BUILD)/scan
+	$(TCLSH) checks/scan_chains.tcl $(SCAN_FLUSH_NETLIST) --top rrf_engine --plusargs $(CHECK_BUILD)/scan/rrf_engine.args
+	$(call simulation,scan/rrf_engine,scan_shift_engine_tb,$(SCAN_FLUSH_NETLIST) tests/scan_flush.sv tests/scan_shift_engine_tb.sv,$(CHECK_BUILD)/scan/rrf_engine.args,SCAN PASS)
+
+# the partition's flush bench on the small gated netlist: it must fail as synthesized and
+# with one gate tied low, and pass with the scan stage's connection
+scan-gates-flush-case: CASES := $(SCAN_GATES_CASES)/flush
+scan-gates-flush-case: $(SCAN_GATES_CASES)/connected.v
+	@rm -rf $(CASES)
+	@mkdir -p $(CASES)
+	@sed -f tests/cases/scan_gates_tied_low.sed $< > $(CASES)/tied_low.v; \
+	cmp -s $< $(CASES)/tied_low.v && { echo "FAIL case scan_flush_tied_low: the edit matched nothing"; exit 1; }; \
+	status=0; \
+	$(call expect_failure,scan_flush_synthesized,$(MAKE) scan-flush-engine SCAN_FLUSH_NETLIST=tests/cases/scan_gates_engine.v CHECK_BUILD=$(CASES)/synthesized,SCAN FAIL) \
+	$(call expect_failure,scan_flush_tied_low,$(MAKE) scan-flush-engine SCAN_FLUSH_NETLIST=$(CASES)/tied_low.v CHECK_BUILD=$(CASES)/tied_low,SCAN FAIL) \
+	if $(MAKE) scan-flush-engine SCAN_FLUSH_NETLIST=$< CHECK_BUILD=$(CASES)/connected > $(CASES)/scan_flush_connected.log 2>&1; then \
+		echo "PASS case scan_flush_connected: $$(grep -m 1 '^SCAN PASS' $(CASES)/scan_flush_connected.log)"; \
+	else \
+		echo "FAIL case scan_flush_connected: the flush failed (see $(CASES)/scan_flush_connected.log)"; status=1; \
+	fi; \
+	exit $$status

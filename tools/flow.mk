@@ -86,7 +86,7 @@ define layout_level
 $(call layout_stage,$(1),$(2),1_floorplan,flow/floorplan.tcl,$(2)/synth.v $(3) $(4))
 $(call layout_stage,$(1),$(2),2_macros,flow/macros.tcl,$(2)/1_floorplan.odb $(3) $(4))
 $(call layout_stage,$(1),$(2),3_pins,flow/pins.tcl,$(2)/2_macros.odb $(3) $(4))
-$(call layout_stage,$(1),$(2),4_scan_swap,flow/scan_swap.tcl,$(2)/3_pins.odb $(3) $(4))
+$(call layout_stage,$(1),$(2),4_scan_swap,flow/scan_swap.tcl,$(2)/3_pins.odb flow/scan_gates.tcl $(3) $(4))
 $(call layout_stage,$(1),$(2),5_grid,flow/grid.tcl,$(2)/4_scan_swap.odb $(3) $(4))
 $(call layout_stage,$(1),$(2),6_global_place,flow/global_place.tcl,$(2)/5_grid.odb $(3) $(4))
 $(call layout_stage,$(1),$(2),7_scan_stitch,flow/scan_stitch.tcl,$(2)/6_global_place.odb $(3) $(4))
