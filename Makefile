@@ -27,6 +27,9 @@ help:
 	@echo "make check-equivalence check-xprop check-scan check-hold-area check-flat-timing"
 	@echo "                the project's own checks (CHECK_STAGE=routed for routed layouts)"
 	@echo "make check-cases  each own check on its bad input, where it must fail"
+	@echo "make scan-gates-case scan-gates-flush-case"
+	@echo "                the clock gate check and the scan flush on gated netlists, each also"
+	@echo "                on a netlist with one gate's test enable tied low"
 	@echo "make signoff    every level to GDS, the sign-off command at each and the own checks (outside CI)"
 
 vectors:
@@ -96,6 +99,8 @@ SIGNOFF_STEPS := \
 	eco-changes-case:kit:eco-changes-case \
 	handoff-manifest-case::handoff-manifest-case \
 	spare-checks-case::spare-checks-case \
+	scan-gates-case::scan-gates-case \
+	scan-gates-flush-case::scan-gates-flush-case \
 	check-parasitics-eco:eco-top:check-parasitics-eco \
 	$(foreach check,$(SIGNOFF_ECO_CHECKS),$(check)-eco:check-parasitics-eco:$(check)-eco) \
 	metal-eco:eco-top,eco-fill-engine:metal-eco \
