@@ -79,22 +79,23 @@ $(2)/$(3).hash: $(4) $(FLOW_COMMON) $(5) FORCE
 	$$(content_stamp)
 $(2)/$(3).odb: $(2)/$(3).hash
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_ENGINE_VIEWS=$(ENGINE_VIEWS) FLOW_OPENROAD=$(OPENROAD) \
-	FLOW_ESTIMATES=tools/estimates.tcl $(LAYPNR) -threads $(LAYOUT_THREADS) -exit $(4) $(call logged,$(2)/$(3).log)
+	FLOW_ESTIMATES=tools/estimates.tcl $$(FLOW_ENV_$(2)) $(LAYPNR) -threads $$(or $$(THREADS_$(2)),$(LAYOUT_THREADS)) -exit $(4) \
+	$(call logged,$(2)/$(3).log)
 endef
 
 define layout_level
 $(call layout_stage,$(1),$(2),1_floorplan,flow/floorplan.tcl,$(2)/synth.v $(3) $(4))
 $(call layout_stage,$(1),$(2),2_macros,flow/macros.tcl,$(2)/1_floorplan.odb $(3) $(4))
-$(call layout_stage,$(1),$(2),3_pins,flow/pins.tcl,$(2)/2_macros.odb $(3) $(4))
+$(call layout_stage,$(1),$(2),3_pins,$(or $(5),flow/pins.tcl),$(2)/2_macros.odb $(3) $(4))
 $(call layout_stage,$(1),$(2),4_scan_swap,flow/scan_swap.tcl,$(2)/3_pins.odb flow/scan_gates.tcl $(3) $(4))
 $(call layout_stage,$(1),$(2),5_grid,flow/grid.tcl,$(2)/4_scan_swap.odb $(3) $(4))
 $(call layout_stage,$(1),$(2),6_global_place,flow/global_place.tcl,$(2)/5_grid.odb $(3) $(4))
 $(call layout_stage,$(1),$(2),7_scan_stitch,flow/scan_stitch.tcl,$(2)/6_global_place.odb $(3) $(4))
-$(call layout_stage,$(1),$(2),8_placed,flow/detail_place.tcl,$(2)/7_scan_stitch.odb $(3) $(4))
+$(call layout_stage,$(1),$(2),8_placed,flow/detail_place.tcl,$(2)/7_scan_stitch.odb flow/gate_clones.tcl $(3) $(4))
 $(2)/placed.def $(2)/placed.v: $(2)/8_placed.odb
 	@test -f $$@
 $(2)/placed.png: $(2)/placed.def flow/picture.tcl
-	FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_ENGINE_VIEWS=$(ENGINE_VIEWS) QT_QPA_PLATFORM=offscreen \
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_ENGINE_VIEWS=$(ENGINE_VIEWS) QT_QPA_PLATFORM=offscreen $$(FLOW_ENV_$(2)) \
 	$(OPENROAD) -no_init -threads $(LAYOUT_THREADS) -exit flow/picture.tcl $(call logged,$(2)/picture.log)
 $(call layout_stage,$(1),$(2),9_clock_tree,flow/clock_tree.tcl,$(2)/8_placed.odb flow/clock_figures.tcl $(3) $(4))
 $(call layout_stage,$(1),$(2),10_global_route,flow/global_route.tcl,$(2)/9_clock_tree.odb $(3) $(4))
@@ -106,7 +107,7 @@ $(2)/final.def $(2)/final.v: $(2)/final.odb
 $(2)/gds.hash: $(2)/final.odb flow/gds.tcl flow/settings.tcl $(4) FORCE
 	$$(content_stamp)
 $(2)/final_own.gds: $(2)/gds.hash
-	FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_ENGINE_VIEWS=$(ENGINE_VIEWS) \
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_ENGINE_VIEWS=$(ENGINE_VIEWS) $$(FLOW_ENV_$(2)) \
 	$(LAYPNR) -threads $(LAYOUT_THREADS) -exit flow/gds.tcl $(call logged,$(2)/gds.log)
 endef
 
