@@ -11,6 +11,7 @@ include eco/pairing_status.mk
 include eco/low_power.mk
 include tools/eco.mk
 include tools/metal_eco.mk
+include tools/low_power.mk
 include eco/masks.mk
 include tools/handoff.mk
 

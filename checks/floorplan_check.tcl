@@ -403,5 +403,41 @@ set plain [lmap inst $cells {
 judge scan_swap [expr {[llength $plain] == 0}] "$scan_flop_count mux-d flops, [llength $plain] plain flops left"
 judge chained [expr {$chained_flops == $scan_flop_count}] "$chained_flops of $scan_flop_count mux-d flops on the level's own chains"
 
+# a drop-in derivative keeps the released outline and every macro and partition place
+if {$released_def ne ""} {
+    set handle [open $released_def]
+    set text [read $handle]
+    close $handle
+    if {![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $text -> released_width released_height]} {
+        error "no die area in $released_def"
+    }
+    judge released/outline [expr {[$die xMax] == $released_width && [$die yMax] == $released_height}] \
+        "[$die xMax] x [$die yMax] against [expr {$released_width}] x [expr {$released_height}] in $released_def"
+    set released {}
+    foreach {line name master x y orient} [regexp -all -inline -line \
+            {^\s*- (\S+) (\S+) \+ FIXED \( (-?\d+) (-?\d+) \) (\S+) ;$} $text] {
+        dict set released $name [list $master $x $y $orient]
+    }
+    set moved {}
+    foreach inst [concat $srams $partitions] {
+        set name [$inst getName]
+        lassign [$inst getLocation] x y
+        set orient [dict get {R0 N R180 S MX FS MY FN} [$inst getOrient]]
+        set here [list [[$inst getMaster] getName] $x $y $orient]
+        if {![dict exists $released $name]} {
+            lappend moved "$name not in $released_def"
+        } elseif {[dict get $released $name] ne $here} {
+            lappend moved "$name at $here, released at [dict get $released $name]"
+        }
+    }
+    foreach name [dict keys $released] {
+        if {[$block findInst $name] eq "NULL"} {
+            lappend moved "$name of $released_def missing"
+        }
+    }
+    judge released/macros [expr {[llength $moved] == 0}] \
+        "[dict size $released] released macro places, [llength $moved] differ [lrange $moved 0 2]"
+}
+
 puts "[expr {$failures ? "FAIL" : "PASS"}]: $failures misses in $def"
 exit [expr {$failures ? 1 : 0}]

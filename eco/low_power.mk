@@ -41,10 +41,11 @@ low-power-estimate:
 		|| { grep -v '^Warning' $(LOW_POWER_ESTIMATE).log; exit 1; }
 	@grep -v '^Warning' $(LOW_POWER_ESTIMATE).log | grep -v '^$$' | tail -n +5
 
-# runs/low_power_estimate.txt is the summary of a run on the release 1.2 build
-runs/low_power_estimate.txt: FORCE
-	$(MAKE) --no-print-directory low-power-estimate
-	cp $(LOW_POWER_ESTIMATE)/summary.txt $@
+# runs/low_power_estimate.txt is the summary of a run on the release 1.2 build, which
+# the derivative's synthesis reads for its gate count
+.PHONY: low-power-estimate-record
+low-power-estimate-record: low-power-estimate
+	cp $(LOW_POWER_ESTIMATE)/summary.txt runs/low_power_estimate.txt
 
 # an activity that names no clock, where the estimate must stop
 low-power-estimate-case:

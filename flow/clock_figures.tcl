@@ -19,6 +19,54 @@ proc partition_register_latency {} {
     return $latency
 }
 
+# the registers at an SRAM's own pins, those that drive its address, data, mask and
+# enables and those that take its read data, as the flat timing check finds them
+proc sram_registers {sram} {
+    global sram_registers_found
+    if {[info exists sram_registers_found($sram)]} {
+        return $sram_registers_found($sram)
+    }
+    set cell [get_cells $sram]
+    set inputs [lmap pin [get_pins -of_objects $cell -filter "direction == input"] {
+        expr {[regexp {^A_(ADDR|DIN|BM|MEN|WEN|REN)} [get_property $pin lib_pin_name]] ? $pin : [continue]}
+    }]
+    set registers {}
+    foreach pin [get_fanin -to $inputs -startpoints_only -flat -trace_arcs all] {
+        if {[get_property $pin is_register_clock]} {
+            lappend registers [get_full_name $pin]
+        }
+    }
+    foreach pin [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -flat \
+            -trace_arcs all] {
+        set owner [get_property $pin instance]
+        if {[get_full_name $owner] eq $sram} continue
+        set clock_pin [get_pins -quiet -of_objects $owner -filter "is_register_clock == 1"]
+        if {[llength $clock_pin] == 1} {
+            lappend registers [get_full_name $clock_pin]
+        }
+    }
+    set registers [lsort -unique $registers]
+    if {![llength $registers]} {
+        error "no register at the pins of $sram"
+    }
+    set sram_registers_found($sram) $registers
+}
+
+# the clock that an SRAM's lead counts from: the mean of all registers, or of those at
+# its own pins
+proc sram_reference {pin} {
+    global sram_lead_reference
+    if {$sram_lead_reference ne "pins"} {
+        return [mean_clock_arrival clk slow]
+    }
+    set registers [sram_registers [regsub {/A_CLK$} $pin {}]]
+    set sum 0.0
+    foreach register $registers {
+        set sum [expr {$sum + [arrival $register]}]
+    }
+    expr {$sum / [llength $registers]}
+}
+
 # register latency and skew at each corner, and each SRAM's lead at the slow one;
 # returns the SRAM pins outside their window
 proc clock_figures {file} {
@@ -44,7 +92,7 @@ proc clock_figures {file} {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $sram_master} continue
         set name [$inst getName]/A_CLK
-        set lead [expr {$registers - [arrival $name]}]
+        set lead [expr {[sram_reference $name] - [arrival $name]}]
         puts $report [format "sram_lead_ns %s %.3f" $name $lead]
         if {$lead < $low || $lead > $high} {
             lappend outside $name

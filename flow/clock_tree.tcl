@@ -65,7 +65,7 @@ proc tree_taps {} {
 # pin's slew over its bound counts as missing the aim by a whole nanosecond
 proc tune {buffer pin} {
     global sram_clock_buffers sram_lead sram_clock_slew
-    set registers [mean_clock_arrival clk slow]
+    set registers [sram_reference $pin]
     set best {}
     foreach cell $sram_clock_buffers {
         replace_cell $buffer $cell
@@ -117,7 +117,7 @@ proc hang {sram taps} {
     set at_pin [centre [$pin getBBox]]
     lassign $at_pin pin_x pin_y
     set name [$sram getName]/A_CLK
-    set target [expr {[mean_clock_arrival clk slow] - $sram_lead}]
+    set target [expr {[sram_reference $name] - $sram_lead}]
     set ranked [lsort -real -index 0 [lmap tap $taps {
         lassign $tap net time x y
         set reach [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
@@ -389,11 +389,10 @@ if {[llength $short]} {
     foreach cell $clock_buffers {
         replace_cell $stage $cell
         estimate_parasitics -placement
-        set registers [mean_clock_arrival clk slow]
         set worst 0.0
         foreach {chain name sram} $sram_buffers {
             if {[on_root $chain]} {
-                set worst [expr {max($worst, abs($registers - [arrival $name] - $sram_lead))}]
+                set worst [expr {max($worst, abs([sram_reference $name] - [arrival $name] - $sram_lead))}]
             }
         }
         if {$best eq "" || $worst < [lindex $best 1]} {

@@ -1,6 +1,13 @@
 set input_db $::env(FLOW_BUILD)/7_scan_stitch.odb
 source flow/open.tcl
 
+# clock gates whose registers lie far apart get clones beside them
+if {$gate_clone_spread > 0} {
+    source flow/gate_clones.tcl
+    file mkdir $build/reports
+    clone_gates $scan_gate_masters $gate_clone_spread $build/reports/gate_clones.rpt
+}
+
 # a buffer at every port that switches, and a tree on the scan enable
 estimate_parasitics -placement
 buffer_ports

@@ -54,6 +54,26 @@ if {$level eq "rrf_engine"} {
     set spine_height [expr {$die_height - 2 * $engine_height}]
     set core_top $die_height
 }
+
+# a drop-in derivative keeps the released outline
+if {$released_def ne ""} {
+    set handle [open $released_def]
+    set text [read $handle]
+    close $handle
+    if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> def_units]
+        || ![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $text -> def_width def_height]} {
+        error "no units or die area in $released_def"
+    }
+    set die_width [expr {double($def_width) / $def_units}]
+    set die_height [expr {double($def_height) / $def_units}]
+    if {$level eq "rrf_engine"} {
+        set core_top [expr {$die_height - $pin_edge_margin}]
+    } else {
+        set spine_height [expr {$die_height - 2 * $engine_height}]
+        set core_top $die_height
+    }
+    puts "outline of $released_def: $die_width x $die_height um"
+}
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $core_top] -site $site
 

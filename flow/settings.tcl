@@ -7,12 +7,25 @@ set engine_master rrf_engine
 set engine_views $::env(FLOW_ENGINE_VIEWS)
 set kit_lyt $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
 
+# the low-power derivative is laid out on the updated kit, whose folder holds the
+# platform's LEF, Liberty, GDS and extraction rules under the same names
+set variant ""
+if {[info exists ::env(FLOW_VARIANT)]} {
+    set variant $::env(FLOW_VARIANT)
+}
+if {[info exists ::env(FLOW_KIT)]} {
+    set platform $::env(FLOW_KIT)
+}
+
 # libraries
 set corner_libs [dict create \
     slow [list sg13g2_stdcell_slow_1p08V_125C.lib ${sram_master}_slow_1p08V_125C.lib] \
     typ [list sg13g2_stdcell_typ_1p20V_25C.lib ${sram_master}_typ_1p20V_25C.lib] \
     fast [list sg13g2_stdcell_fast_1p32V_m40C.lib ${sram_master}_fast_1p32V_m55C.lib]]
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+if {$variant eq "lp"} {
+    set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+}
 set sdc constraints/${level}_func.sdc
 
 # floorplan
@@ -44,6 +57,17 @@ set scan_flops {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_
 set scan_gate_masters {sg13g2_slgcp_1}
 set scan_gate_enable 0
 set scan_gate_minimum 1
+if {$variant eq "lp"} {
+    set scan_gate_enable 1
+    set scan_gate_minimum [expr {$level eq "rrf_top" ? 113 : 56}]
+}
+
+# an inferred clock gate whose registers span more than this (half the perimeter of
+# their box, um) is cloned before detailed placement
+set gate_clone_spread 0
+if {$variant eq "lp"} {
+    set gate_clone_spread 200.0
+}
 
 # macros
 set macro_halo 10.0
@@ -60,6 +84,11 @@ set reorder_pattern {*reorder*}
 # pins
 set pin_layers_vertical {Metal2 Metal4}
 set pin_layers_horizontal {Metal3}
+# a drop-in derivative takes its outline and every pin shape from the released layout
+set released_def ""
+if {[info exists ::env(FLOW_RELEASED_DEF)]} {
+    set released_def $::env(FLOW_RELEASED_DEF)
+}
 
 # power grid
 set rail_width 0.44
@@ -101,6 +130,13 @@ if {$level eq "rrf_top"} {
 }
 # the aim stands for the middle of the specification's window of 0.70 to 0.80 ns, and
 # the tree holds every lead within half the window of it
+# the derivative's leads count from the registers at each SRAM's own pins, the
+# reference of the flat check, since gated and free registers now part from the mean
+set sram_lead_reference registers
+if {$variant eq "lp"} {
+    set sram_lead_reference pins
+    set sram_lead 0.73
+}
 set sram_lead_window [list [expr {$sram_lead - 0.05}] [expr {$sram_lead + 0.05}]]
 set sram_clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sram_clock_slew 0.45
