@@ -29,9 +29,6 @@ LP_TOP_DEPS := $(LP_COMMON) eco/released/rrf_top.def $(ENGINE_LP_LEF) $(ENGINE_L
 .PHONY: lp-synth-engine lp-synth-top lp-place-engine lp-place-top lp-route-engine lp-route-top lp-engine lp-views lp-top \
 	lp-fill-engine lp-fill-top low-power released-floorplan check-released-floorplan
 
-$(ENGINE_LP_RTL) $(TOP_LP_RTL): $(METAL_ECO_SRC)/patched
-	@test -f $@
-
 # synthesis with inferred gates; it fails on fewer gates than the estimate's groups
 # of its level, or on a gate in front of an SRAM's clock pin or a synchronizer
 define lp_synthesis
