@@ -112,7 +112,7 @@ proc branch {name location depth} {
 }
 
 proc hang {sram taps} {
-    global sram_lead lead_tolerance clock_fanout sram_reach_cost sram_short_branch
+    global sram_lead lead_tolerance clock_fanout sram_reach_cost sram_short_branch sram_branch_depth
     set pin [$sram findITerm A_CLK]
     set at_pin [centre [$pin getBBox]]
     lassign $at_pin pin_x pin_y
@@ -124,7 +124,7 @@ proc hang {sram taps} {
         list [expr {abs($time + 0.15 + 0.0002 * $reach - $target) + $sram_reach_cost * $reach}] $net [list $x $y] $reach
     }]]
     set best {}
-    foreach depth {1 2 3} {
+    for {set depth 1} {$depth <= $sram_branch_depth} {incr depth} {
         set tried 0
         foreach candidate $ranked {
             lassign $candidate guess net at_tap reach

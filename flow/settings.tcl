@@ -137,6 +137,12 @@ if {$variant eq "lp"} {
     set sram_lead_reference pins
     set sram_lead 0.73
 }
+# buffers in a row on an SRAM's own branch, at most
+set sram_branch_depth 3
+if {$variant eq "lp"} {
+    # an SRAM whose pin registers sit behind gates needs a longer branch from the root
+    set sram_branch_depth 4
+}
 set sram_lead_window [list [expr {$sram_lead - 0.05}] [expr {$sram_lead + 0.05}]]
 set sram_clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sram_clock_slew 0.45
