@@ -16,7 +16,8 @@ include eco/masks.mk
 include tools/handoff.mk
 
 .PHONY: help test test-top test-engine test-top-metal-eco vectors ci-flow early clean picture signoff signoff-layout-engine signoff-layout-top \
-	signoff-engine signoff-top signoff-engine-eco signoff-top-eco signoff-top-metal-eco
+	signoff-engine signoff-top signoff-engine-eco signoff-top-eco signoff-top-metal-eco signoff-engine-lp signoff-top-lp \
+	signoff-layout-lp-engine
 
 help:
 	@echo "make test       sign-off of design, bench, coverage and mutants (what CI runs first)"
@@ -67,9 +68,9 @@ doc/layout.png: $(TOP_GDS) flow/readme_picture.py
 
 picture: doc/layout.png
 
-# sign-off of every level: the frozen design, the kit-update ECO and the metal-only
-# ECO of the top, each rebuilt to GDS, the sign-off command at all five levels, then
-# the own checks on the routed layouts of each. A step starts once the steps that it needs have passed, a few at a time
+# sign-off of every level: the frozen design, the kit-update ECO, the metal-only ECO
+# of the top and the low-power derivative, each rebuilt to GDS, the sign-off command at
+# all seven levels, then the own checks on the routed layouts of each. A step starts once the steps that it needs have passed, a few at a time
 # (checks/signoff_steps.sh); a step that is open, with all its misses in
 # signoff/pending, counts as not passed, and the target fails at the end if any step
 # did not pass.
@@ -78,6 +79,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 3
 SIGNOFF_CHECKS := check-floorplan check-equivalence check-xprop check-scan check-hold-area check-flat-timing check-cases
 SIGNOFF_ECO_CHECKS := check-equivalence check-xprop check-scan check-hold-area check-flat-timing
+SIGNOFF_LP_CHECKS := $(SIGNOFF_ECO_CHECKS)
 SIGNOFF_STEPS := \
 	layout-engine::signoff-layout-engine \
 	kit::kit \
@@ -111,9 +113,23 @@ SIGNOFF_STEPS := \
 	$(foreach check,$(SIGNOFF_ECO_CHECKS),$(check)-metal:check-parasitics-metal:$(check)-metal) \
 	check-fill-timing-metal:metal-eco,check-parasitics-metal:check-fill-timing-metal \
 	metal-eco-masks:metal-eco,eco-fill-top:metal-eco-masks \
-	mask-compare-case:eco-fill-top:mask-compare-case
+	mask-compare-case:eco-fill-top:mask-compare-case \
+	layout-lp-engine:kit:signoff-layout-lp-engine \
+	layout-lp-top:layout-lp-engine:lp-top \
+	lp-fill-engine:layout-lp-top:lp-fill-engine \
+	lp-fill-top:lp-fill-engine:lp-fill-top \
+	signoff-engine-lp:lp-fill-engine:signoff-engine-lp \
+	signoff-top-lp:lp-fill-top,signoff-engine-lp:signoff-top-lp \
+	check-released-floorplan:metal-eco,eco-engine:check-released-floorplan \
+	check-parasitics-lp:layout-lp-top:check-parasitics-lp \
+	$(foreach check,$(SIGNOFF_LP_CHECKS),$(check)-lp:check-parasitics-lp:$(check)-lp) \
+	check-fill-timing-lp:lp-fill-top,check-parasitics-lp:check-fill-timing-lp \
+	check-floorplan-lp:layout-lp-top:check-floorplan-lp \
+	check-spares-lp:layout-lp-top:check-spares-lp \
+	check-gating-lp:layout-lp-top:check-gating-lp
 
 signoff-layout-engine: gds-engine views-engine
+signoff-layout-lp-engine: lp-engine lp-views
 signoff-layout-top: gds-top
 
 define signoff_level
@@ -137,6 +153,12 @@ signoff-top-eco:
 
 signoff-top-metal-eco:
 	$(call signoff_level,rrf_top_metal_eco)
+
+signoff-engine-lp:
+	$(call signoff_level,rrf_engine_lp)
+
+signoff-top-lp:
+	$(call signoff_level,rrf_top_lp)
 
 signoff:
 	@SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_MAKE_FLAGS="CHECK_STAGE=routed CHECK_BUILD=$(SIGNOFF_BUILD)/checks" \

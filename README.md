@@ -59,7 +59,7 @@ without its fill; the fill's bound is a row of its own.
 | register skew, whole block | 0.7 ns | 0.277 ns | 0.386 ns | 0.386 ns |
 | SRAM clock lead | 0.7 to 0.8 ns | 0.710 to 0.787 ns, all 26 SRAMs | 0.704 to 0.766 ns, all 26 SRAMs (0.717 to 0.782 ns with the fill) | as after the ECO |
 | hold cells | under 2% of cell area | 0.134% of the block (partition 0.013%, top 0.769%) | 0.220% of the block (partition 0.082%, top 0.966%) | 0.220% of the block (partition 0.082%, top 0.966%) |
-| static IR drop | 1% a level | 0.111% (partition), 0.196% (top) | 0.163% (partition), 0.202% (top) | 0.202% (top) |
+| static IR drop | 2% a rail, shared as 1% at each level | 0.111% (partition), 0.196% (top) | 0.163% (partition), 0.202% (top) | 0.202% (top) |
 | DRC, LVS | clean | clean at both levels | clean at both levels, density rules included | clean, density rules included |
 | density after fill | the kit's limits, every layer | not checked (no fill) | met at both levels; thinnest Metal2 35.9% (limit 35%), partition TopMetal2 26.7% (limit 25%) | met; thinnest Metal2 35.9% |
 | spare cells | 1 to 2% of cell area, every register and SRAM pin within reach | — | 1.51% (partition, 42 groups), 1.54% (top, 32 groups); farthest pin 185 and 238 um, reach 319 and 259 um | 22 of the top's 512 spare cells used, in 5 of its 32 groups |
