@@ -126,7 +126,8 @@ SIGNOFF_STEPS := \
 	check-fill-timing-lp:lp-fill-top,check-parasitics-lp:check-fill-timing-lp \
 	check-floorplan-lp:layout-lp-top:check-floorplan-lp \
 	check-spares-lp:layout-lp-top:check-spares-lp \
-	check-gating-lp:layout-lp-top:check-gating-lp
+	check-gating-lp:layout-lp-top:check-gating-lp \
+	lp-gate-count-case:layout-lp-engine:lp-gate-count-case
 
 signoff-layout-engine: gds-engine views-engine
 signoff-layout-lp-engine: lp-engine lp-views

@@ -16,7 +16,7 @@ RELEASE_SRAM_LIB ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1
 
 GATING_REGISTERS = $(PYTHON) flow/gating_registers.py --liberty $(RELEASE_CELL_LIB)
 
-.PHONY: low-power-estimate low-power-estimate-case
+.PHONY: low-power-estimate low-power-estimate-case lp-gate-count-case
 
 low-power-estimate:
 	@mkdir -p $(LOW_POWER_ESTIMATE)
@@ -58,3 +58,14 @@ low-power-estimate-case:
 	else \
 		echo "FAIL case low_power_no_clock_activity: failed, but not for the missing clock (see $(LOW_POWER_CASES)/no_clock.log)"; exit 1; \
 	fi
+
+# an estimate with more groups than synthesis infers, where the gate count must fail
+lp-gate-count-case: $(FLOW_BUILD)/rrf_engine_lp/synth.v
+	@mkdir -p $(LOW_POWER_CASES)
+	@if $(TCLSH) flow/gate_count.tcl $< $(FLOW_BUILD)/rrf_engine_lp/registers.tsv tests/cases/low_power_estimate_more_groups.txt \
+			rrf_engine > $(LOW_POWER_CASES)/gate_count.log 2>&1; then \
+		echo "FAIL case low_power_estimate_more_groups: the gate count passed"; exit 1; \
+	fi; \
+	grep -m 1 '^FAIL .* fewer than the estimate' $(LOW_POWER_CASES)/gate_count.log \
+		| sed 's/^FAIL /PASS case low_power_estimate_more_groups: /' | grep . \
+		|| { echo "FAIL case low_power_estimate_more_groups: no count failure in $(LOW_POWER_CASES)/gate_count.log"; exit 1; }
