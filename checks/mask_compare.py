@@ -31,11 +31,15 @@ class CompareError(Exception):
     pass
 
 
+KIT = "ihp-sg13g2"
+LAYER_TABLE = "libs.tech/klayout/tech/sg13g2.lyp"
+
+
 def kit_layer_table():
     root = os.environ.get("PDK_ROOT")
     if not root:
         raise CompareError("PDK_ROOT is not set")
-    path = os.path.join(root, "ihp-sg13g2", "libs.tech", "klayout", "tech", "sg13g2.lyp")
+    path = os.path.join(root, KIT, *LAYER_TABLE.split("/"))
     try:
         tree = ElementTree.parse(path)
     except (OSError, ElementTree.ParseError) as error:
@@ -65,7 +69,9 @@ def kit_layer_table():
         base = name.split(".")[0]
         kind = "front-end" if base in front_end else "back-end" if base in back_end else "other"
         table.setdefault(pair, (name, kind))
-    return table, path
+
+    # reports name the table by its place in the kit, so that they read the same on every machine
+    return table, f"{LAYER_TABLE} of the {KIT} kit"
 
 
 def read_layout(path):
