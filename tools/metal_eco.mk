@@ -32,16 +32,19 @@ $(METAL_ECO_DIR)/final.odb: $(METAL_ECO_DIR)/metal_eco.hash
 $(METAL_ECO_DEF) $(METAL_ECO_DIR)/final.v $(METAL_ECO_DIR)/final_own.gds: $(METAL_ECO_DIR)/final.odb
 	@test -f $@
 
-# the filled partition as released, and the top's metal fill redone around the new wires
+# the filled partition as released, and the top's released fill kept wherever the new
+# wiring leaves it legal
 $(METAL_ECO_DIR)/merged.gds: $(METAL_ECO_DIR)/final_own.gds $(ENGINE_ECO_GDS) flow/merge_gds.py
 	python3 flow/merge_gds.py $(METAL_ECO_DIR)/final_own.gds $(ENGINE_ECO_GDS) $@ $(call logged,$(METAL_ECO_DIR)/merge.log)
-$(METAL_ECO_DIR)/fill.hash: $(METAL_ECO_DIR)/merged.gds $(ENGINE_ECO_GDS) $(METAL_ECO_DEF) flow/fill.py FORCE
+$(METAL_ECO_DIR)/fill.hash: $(METAL_ECO_DIR)/merged.gds $(ENGINE_ECO_GDS) $(TOP_ECO_GDS) $(METAL_ECO_DEF) \
+		flow/fill.py flow/refill.py FORCE
 	$(content_stamp)
 $(METAL_ECO_GDS): $(METAL_ECO_DIR)/fill.hash
-	python3 flow/fill.py --level rrf_top --gds $(METAL_ECO_DIR)/merged.gds --def $(METAL_ECO_DEF) \
-		--partition $(ENGINE_ECO_GDS) --lef $(SRAM_LEF) --out $@ --summary $(METAL_ECO_DIR)/fill_summary.txt \
-		--shapes $(METAL_ECO_DIR)/fill_shapes.gds $(call logged,$(METAL_ECO_DIR)/fill.log)
-$(METAL_ECO_DIR)/fill_shapes.gds: $(METAL_ECO_GDS)
+	python3 flow/refill.py --level rrf_top --released $(TOP_ECO_GDS) --gds $(METAL_ECO_DIR)/merged.gds \
+		--def $(METAL_ECO_DEF) --partition $(ENGINE_ECO_GDS) --lef $(SRAM_LEF) --out $@ \
+		--summary $(METAL_ECO_DIR)/fill_summary.txt --shapes $(METAL_ECO_DIR)/fill_shapes.gds \
+		--report $(METAL_ECO_DIR)/refill.txt $(call logged,$(METAL_ECO_DIR)/fill.log)
+$(METAL_ECO_DIR)/fill_shapes.gds $(METAL_ECO_DIR)/refill.txt: $(METAL_ECO_GDS)
 	@test -f $@
 
 metal-eco-synth: $(METAL_ECO_DIR)/synth.v
@@ -59,6 +62,40 @@ metal-eco-case: $(TOP_ECO_DIR)/final.odb flow/metal_eco.tcl tests/cases/metal_ec
 	grep -m 1 'response_read_data\[3\].*changed its net' $(METAL_ECO_DIR)/case/case.log \
 		| sed 's/^FAIL metal eco: /PASS case metal_eco_one_pin_more: /' | grep . \
 		|| { echo "FAIL case metal_eco_one_pin_more: no change of bit 3's D pin in $(METAL_ECO_DIR)/case/case.log"; exit 1; }
+
+# two bad inputs of the refill, made from the layouts before fill: the released top with
+# no fill, where it must stop at the missing fill, and the changed top with one standard
+# cell moved, where it must stop at the comparison
+REFILL_CASE_DIR := $(METAL_ECO_DIR)/refill_case
+REFILL_CASE_ARGS = --level rrf_top --def $(METAL_ECO_DEF) --lef $(SRAM_LEF) --out $(REFILL_CASE_DIR)/out.gds \
+	--summary $(REFILL_CASE_DIR)/summary.txt --shapes $(REFILL_CASE_DIR)/shapes.gds --report $(REFILL_CASE_DIR)/refill.txt
+
+.PHONY: metal-refill-case
+
+$(REFILL_CASE_DIR)/moved_cell.gds: $(METAL_ECO_DIR)/final_own.gds checks/mask_compare.py
+	@mkdir -p $(@D)
+	$(PYTHON) checks/mask_compare.py --make-case moved_cell --source $< --out $@ $(call logged,$(@D)/moved_cell.log)
+
+metal-refill-case: $(TOP_ECO_DIR)/final_own.gds $(METAL_ECO_DIR)/final_own.gds $(METAL_ECO_DEF) \
+		$(REFILL_CASE_DIR)/moved_cell.gds flow/fill.py flow/refill.py
+	@rm -f $(REFILL_CASE_DIR)/out.gds; \
+	if python3 flow/refill.py $(REFILL_CASE_ARGS) --released $(TOP_ECO_DIR)/final_own.gds \
+			--gds $(METAL_ECO_DIR)/final_own.gds > $(REFILL_CASE_DIR)/no_fill.log 2>&1; then \
+		echo "FAIL case refill_no_fill: the refill ran"; exit 1; \
+	fi; \
+	test ! -f $(REFILL_CASE_DIR)/out.gds || { echo "FAIL case refill_no_fill: a GDS was written"; exit 1; }; \
+	grep -m 1 '^refill.py: .* holds no fill in rrf_top on Activ' $(REFILL_CASE_DIR)/no_fill.log \
+		| sed 's/^refill.py: /PASS case refill_no_fill: /' | grep . \
+		|| { echo "FAIL case refill_no_fill: no missing fill in $(REFILL_CASE_DIR)/no_fill.log"; exit 1; }
+	@rm -f $(REFILL_CASE_DIR)/out.gds; \
+	if python3 flow/refill.py $(REFILL_CASE_ARGS) --released $(TOP_ECO_DIR)/final_own.gds \
+			--gds $(REFILL_CASE_DIR)/moved_cell.gds > $(REFILL_CASE_DIR)/moved_cell_refill.log 2>&1; then \
+		echo "FAIL case refill_moved_cell: the refill ran"; exit 1; \
+	fi; \
+	test ! -f $(REFILL_CASE_DIR)/out.gds || { echo "FAIL case refill_moved_cell: a GDS was written"; exit 1; }; \
+	grep -m 1 '^refill.py: .* outside the metal stack: placements differ' $(REFILL_CASE_DIR)/moved_cell_refill.log \
+		| sed 's/^refill.py: /PASS case refill_moved_cell: /' | grep . \
+		|| { echo "FAIL case refill_moved_cell: no placement difference in $(REFILL_CASE_DIR)/moved_cell_refill.log"; exit 1; }
 
 # the own checks at the metal ECO level: the kit-update ECO's partition under the
 # patched top, whose equivalence is proved against the patched RTL and its synthesis
