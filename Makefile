@@ -106,8 +106,9 @@ SIGNOFF_STEPS := \
 	scan-gates-flush-case::scan-gates-flush-case \
 	check-parasitics-eco:eco-top:check-parasitics-eco \
 	$(foreach check,$(SIGNOFF_ECO_CHECKS),$(check)-eco:check-parasitics-eco:$(check)-eco) \
-	metal-eco:eco-top,eco-fill-engine:metal-eco \
+	metal-eco:eco-top,eco-fill-top:metal-eco \
 	metal-eco-case:eco-top:metal-eco-case \
+	metal-refill-case:metal-eco:metal-refill-case \
 	signoff-top-metal-eco:metal-eco,signoff-engine-eco:signoff-top-metal-eco \
 	check-parasitics-metal:metal-eco:check-parasitics-metal \
 	$(foreach check,$(SIGNOFF_ECO_CHECKS),$(check)-metal:check-parasitics-metal:$(check)-metal) \
