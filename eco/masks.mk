@@ -56,14 +56,17 @@ mask-compare-case: $(foreach case,$(MASK_CASES),$(MASK_CASE_DIR)/$(case).gds)
 # differ, and masks.txt lists the ones that do
 $(eval $(call mask_compare,metal-eco-masks,$(TOP_ECO_GDS),$(METAL_ECO_GDS),$(METAL_ECO_DIR)/masks))
 
-# the change list of the metal-only ECO: spares used, pins moved, nets and masks
+# the change list of the metal-only ECO: spares used, pins moved, nets, fill shapes and
+# masks
 .PHONY: metal-eco-changes
-metal-eco-changes: metal-eco-masks
+metal-eco-changes: metal-eco-masks $(METAL_ECO_DIR)/refill.txt
 	@{ echo "# change list of the metal-only ECO of the top, written by make metal-eco-changes (eco/masks.mk)"; \
-	echo "# from the stage's reports/metal_eco.rpt and reports/metal_eco_nets.txt and the mask comparison's masks.txt"; \
+	echo "# from the stage's reports/metal_eco.rpt and reports/metal_eco_nets.txt, the refill's refill.txt"; \
+	echo "# and the mask comparison's masks.txt"; \
 	echo; echo "## spare cells used and pins moved"; \
 	grep '^gate\|^moved\|^metal eco' $(METAL_ECO_DIR)/reports/metal_eco.rpt; \
 	echo; echo "## nets"; fold -s -w 100 $(METAL_ECO_DIR)/reports/metal_eco_nets.txt; \
+	echo; echo "## fill shapes of the top against release 1.1's"; sed -n '/^layer/,$$p' $(METAL_ECO_DIR)/refill.txt; \
 	echo; echo "## masks against release 1.1's top"; sed -n '/^layer/,$$p' $(METAL_ECO_DIR)/masks/masks.txt; \
 	} > $(METAL_ECO_DIR)/changes.txt
 	@echo "wrote $(METAL_ECO_DIR)/changes.txt"
