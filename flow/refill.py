@@ -198,9 +198,12 @@ class Refill(Fill):
         rules = layer_rules(self.rules, name, kind)
         skip = self.own_skip()
         drawn, pins, changed = wiring[name]
-        if drawn.is_empty():
+        lanes = name == "TopMetal2" and self.args.top_def
+        if drawn.is_empty() and not lanes:
             raise FillError(f"no {name} shapes in {self.level}")
         blocked = self.blocked(name, number, lef_name, rules, drawn, pins, macro_boxes, partition_boxes)
+        if lanes:
+            blocked += self.lanes(rules)
 
         # released fill that the new layout bars goes, the rest stays
         released = self.released_fill[number]
@@ -339,9 +342,9 @@ def main():
     parser.add_argument("--shapes", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--partition", help="the filled partition's GDS, merged into the top")
+    parser.add_argument("--top-def", help="the top's DEF, whose TopMetal2 straps cross the partition")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a macro whose obstructions bar fill")
     args = parser.parse_args()
-    args.top_def = None
     try:
         refill = Refill(args)
         refill.run()
