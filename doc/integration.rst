@@ -313,6 +313,8 @@ block's outline on the routing layers (1.1 um on Activ and GatPoly, 1.5 um on th
 top metals), 1.2 um clear of clock wires on their layer and 0.8 um on the layers
 beside them. Densities are in runs/fill.rst, the thinnest being Metal2 at 35.9%
 against the limit of 35%. The frozen design's GDS has no fill beyond filler cells.
+The metal-only set keeps the kit-update ECO top's fill and lacks only the 571 tiles
+that its new wiring bars, on Metal1 to Metal5 (runs/metal_eco.rst).
 
 The SPEF, like sign-off's extraction, holds no fill. With the fill taken as grounded
 metal, an upper bound of its load, flat timing of the ECO keeps +0.027 ns of setup

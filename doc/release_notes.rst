@@ -1,6 +1,26 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Changes
+~~~~~~~
+
+- The GDS of ``rrf_top_metal_eco`` changes by its fill alone. Release 1.2 filled the
+  patched top again from nothing, which moved fill tiles across the die. The level
+  now keeps release 1.1's fill and removes only the 571 tiles that the new wiring
+  bars, adding none. Its drawn shapes and its DEF are those of release 1.2. Against
+  release 1.1's top the mask comparison lists the same drawn and via changes, and
+  fill changes of 6 polygons on Metal1, 51 on Metal2, 139 on Metal3, 264 on Metal4
+  and 111 on Metal5, where release 1.2 had 33, 38,599, 222, 499 and 244
+  (runs/metal_eco.rst). Activ, GatPoly and both top metals keep their fill, and no
+  front-end layer differs. Later metal-only changes start from their released GDS in
+  the same way.
+- The change list of the metal-only ECO gives the fill shapes kept, removed and
+  added on each layer beside the drawn changes, and names the kit's layer table by
+  its place in the kit.
+
 Release 1.2
 -----------
 

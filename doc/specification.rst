@@ -644,11 +644,17 @@ patch that also moves bit 3's D pin is the stage's bad input
 Only the touched nets are rerouted, globally on Metal2 to Metal4, and the detailed
 router takes them on the global route's guides. The router may move neighbouring
 wires to clear a violation, and the stage counts them. A diode is a cell, so the
-stage fails on any antenna violation instead of repairing it. The metal fill of the
-top is redone around the new wires on the released partition. The Activ and GatPoly
-fill depend only on the cells, so they come out as released, and a comparison of
-the top's GDS with release 1.1's, layer by layer, fails on any difference in a
-front-end layer.
+stage fails on any antenna violation instead of repairing it.
+
+The top keeps the fill of its released GDS. A released fill shape is removed only
+where a new or moved wire bars it by the fill rules, and fill is added only in the
+kit's density windows that the change reaches, where one falls under its minimum. The
+partition with its fill, and the Activ and GatPoly fill, stay as released, and the
+refill stops if the changed top differs from the released one outside the metal
+stack or the released top holds no fill. A comparison of the top's GDS with release
+1.1's, layer by layer, fails on any difference in a front-end layer. Later metal-only
+changes, the derivative's included, start from their released level's GDS in the
+same way.
 
 Sign-off proves the patch: ``equiv`` against the patched RTL's synthesis with the
 kit-update ECO's master swaps, ``rtl`` against the patched RTL, and ``frozen``

@@ -79,9 +79,93 @@ timing (setup +0.097 ns at the slow corner, hold +0.024 ns at the fast one, both
 the partition's paths, as at the kit-update ECO), and flat timing with both levels'
 fill grounded (setup +0.027 ns, hold +0.015 ns). Bit 1's new path, from
 ``request_address[8]`` to ``response_read_data[1]``, is the flat check's path group
-entry in both runs: +0.332 ns without the fill and +0.282 ns with it, at the slow
-corner (``build/checks/metal_eco*/flat_timing/flat.slow.shift.log``). The release run's figures are in runs/release_signoff.rst.
+entry in both runs: +0.332 ns without the fill and +0.282 ns with release 1.2's fill,
+at the slow corner (``build/checks/metal_eco*/flat_timing/flat.slow.shift.log``). The release run's figures are in runs/release_signoff.rst.
 
-The fill redone around the new wires changes Metal2 to Metal5 only: Activ, GatPoly
-and Metal1 have the same shape counts and densities as release 1.1's, and the drawn
-Metal5 rises from 8.53% to 8.54% where the router moved neighbours.
+Fill
+----
+
+Release 1.2 filled the patched top again from nothing with ``flow/fill.py``. Its
+tile rows follow the free bands across the whole die, so wires added at a few places
+moved tiles far from them. The mask comparison against release 1.1's top listed
+38,599 changed Metal2 fill polygons (79,666 um2) and 33 on Metal1, although the fill
+summary gave Metal1 the same shape count as release 1.1, and this record said that
+Metal1's fill was as released.
+
+From release 1.3 the level's GDS is a local refill (``flow/refill.py``, run by
+``make metal-eco``). It reads the released top's filled GDS (``rrf_top_eco``) and the
+patched top before fill, and stops unless both hold the same cells in the same
+places and the same shapes outside the metal stack. A released fill shape is kept
+unless the patched layout bars it by the full fill's own keep-outs (0.42 um from
+drawn metal and pins, the clock wire clearances, SRAM obstructions, partitions and
+the outline). A barred shape that lies away from every changed wire also stops the
+refill, so the kept fill meets the rules that a fresh fill meets. Fill is added only
+in the kit's 800 um density windows that the change reaches, where one of them falls
+under its minimum. The partition and the Activ and GatPoly fill stay as released.
+
+The change reaches 8 of the 35 windows on each of Metal1 to Metal5. With the barred
+tiles removed, none of them is under the local minimum of 25% (the lowest is Metal3
+at 32.78%), so no fill was added and the adding path did not run on this change.
+TopMetal1 and TopMetal2 lose no tile.
+Global densities are those of release 1.1 but for Metal4 and Metal5, which lose
+0.01 point (41.85% and 42.69%). Metal2 keeps 35.94% against the 35% minimum.
+
+==========  ===========================  =================  ==========================
+layer       release 1.2, full fill:      local refill:      local refill: changed fill
+            changed fill polygons, um2   removed, added     polygons, um2
+==========  ===========================  =================  ==========================
+Metal1      33, 48.005                   6, 0               6, 32.160
+Metal2      38,599, 79,666.229           51, 0              51, 215.375
+Metal3      222, 389.267                 139, 0             139, 516.375
+Metal4      499, 841.697                 264, 0             264, 1,167.630
+Metal5      244, 382.690                 111, 0             111, 607.260
+others      none                         0, 0               none
+==========  ===========================  =================  ==========================
+
+A removed tile counts whole in the comparison's area, so Metal3 to Metal5 show more
+area on fewer polygons than before. The drawn and via masks are the same in both
+runs, from the same DEF (Metal2 drawing 359 polygons and 273.137 um2, for example).
+The refill's report and the comparison are in runs/metal_eco_changes.txt.
+
+The full fill (``flow/fill.py``) is unchanged, so the frozen and kit-update levels'
+fill stamps stand. In this build, file dates older than the clone made make run the
+kit-update top's full fill again, and its GDS matched the release 1.2 build's record
+for record, the date records aside.
+
+``make metal-eco`` took 5 min 37 s for the refill alone (323 s inside the script),
+against about 6.5 minutes for the full fill. Both bad inputs of ``make
+metal-refill-case`` stop it with their own message::
+
+    PASS case refill_no_fill: build/flow/rrf_top_eco/final_own.gds holds no fill in
+    rrf_top on Activ, GatPoly, Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1,
+    TopMetal2
+    PASS case refill_moved_cell: build/flow/rrf_top_metal_eco/refill_case/moved_cell.gds
+    differs from build/flow/rrf_top_eco/final_own.gds outside the metal stack:
+    placements differ, 1 only here and 1 only as released (sg13g2_buf_2 at
+    m0 *1 1510.56,1013.04 only here, sg13g2_buf_2 at m0 *1 1505.76,1013.04 only as
+    released)
+
+Refilled with nothing changed (the kit-update partition's own GDS against its
+filled GDS, with ``--top-def build/flow/rrf_top/final.def``), every fill shape of
+the partition is kept and the mask comparison lists no changed layer, so the refill's
+keep-outs agree with the full fill's on that level too.
+
+With both levels' fill grounded (``make check-fill-timing-metal``), flat timing
+keeps +0.027 ns of setup at the slow corner and +0.015 ns of hold at the fast one,
+as before. Bit 1's new path has +0.287 ns at the slow corner, against +0.282 ns with
+release 1.2's fill.
+
+Sign-off's ``drc`` and ``lvs`` passed on the refilled GDS (``signoff run
+signoff/rrf_top_metal_eco.toml --only drc,lvs``, 18 minutes), and ``frozen`` in a
+run of its own::
+
+    PASS  lvs          11 of 11 items passed, 437 s
+    PASS  drc          3 of 3 items passed, 1099 s
+    PASS  frozen       5 of 5 items passed, 25 s
+
+The drc check ran the kit's deck with its density rules (``ran 862 KLayout rules,
+density``) and found no marker, and lvs compared 50,850 instances, 24,514 nets and
+306 ports. Both take the partition as a black box on the strength of its release run.
+The rest of sign-off and the own checks other than the filled flat timing were not
+run again, because the refill changes neither the DEF, the netlist nor the
+parasitics that they read.

@@ -69,3 +69,5 @@ fill_hold_sweep,2026-12-25,4f13931 with the release 1.1 build; fill-hold-sweep a
 metal_eco_mux,2026-12-25,a7d575e with the release 1.1 build; metal-only patch with a MUX2 on every response D and the capture enable's root; worst new path bit 1,rrf_top_metal_eco,routed,-0.091,,0.104,,0,
 metal_eco,2026-12-25,238d81e with the release 1.1 build; bit 1 ends in INV2 and NAND2 and each group takes a buffered copy of the capture enable; 22 spares; 70 existing nets rewired,rrf_top_metal_eco,routed,0.332,0.000,0.104,,0,
 metal_eco_signoff,2026-12-25,238d81e with the release 1.1 build; signoff run --only logic timing layout decks; all 23 checks passed,rrf_top_metal_eco,final,0.331,,0.086,,0,454578
+metal_eco_refill,2026-12-25,47f93fd with the release 1.2 build; local refill keeps release 1.1's top fill and removes 571 barred tiles (Metal1 6; Metal2 51; Metal3 139; Metal4 264; Metal5 111) and adds none; check-fill-timing-metal flat setup slow and hold fast,flat,routed,0.027,0.000,0.015,,,
+metal_eco_refill_signoff,2026-12-25,47f93fd with the release 1.2 build; signoff run --only drc and lvs on the refilled GDS with the density deck and --only frozen; all passed,rrf_top_metal_eco,final,,,,,0,
