@@ -164,8 +164,10 @@ set setup_margin 0.05
 # that the equivalence check can pair the routed netlist with it
 set keep_logic {-skip_pin_swap -skip_gate_cloning -skip_remap}
 set keep_port_buffers {}
-if {$level eq "rrf_top"} {
-    # setup repair took the buffer off a top input, which sign-off wants at every port
+if {$level eq "rrf_top" || $variant eq "lp"} {
+    # setup repair took the buffer off a top input, which sign-off wants at every port;
+    # in the derivative's partition it split config_write's buffer in two, whose gate
+    # areas the abstract then counted once
     set keep_port_buffers -skip_buffer_removal
 }
 
