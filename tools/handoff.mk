@@ -17,7 +17,12 @@ HANDOFF_ECO_KIT ?= build/kit
 # the metal-only ECO of the top (revision 2), over the ECO's partition
 HANDOFF_METAL_TOP ?= $(FLOW_BUILD)/rrf_top_metal_eco
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-metal-eco
+# the low-power derivative (revision 2), on the updated kit; its signed-off layouts and
+# the partition's views are in each level's spares folder
+HANDOFF_LP_ENGINE ?= $(FLOW_BUILD)/rrf_engine_lp/spares
+HANDOFF_LP_TOP ?= $(FLOW_BUILD)/rrf_top_lp/spares
+
+.PHONY: handoff handoff-frozen handoff-eco handoff-metal-eco handoff-lp
 
 kit_libs = $(foreach corner,$(HANDOFF_CORNERS),$(1)/lib/$(HANDOFF_LIB_$(corner)))
 HANDOFF_LIB_slow := sg13g2_stdcell_slow_1p08V_125C.lib
@@ -143,8 +148,14 @@ $(eval $(call handoff_top_views,eco,$(HANDOFF_ECO_ENGINE)/views,$(HANDOFF_ECO_KI
 $(eval $(call handoff_top_views,metal_eco,$(HANDOFF_ECO_ENGINE)/views,$(HANDOFF_ECO_KIT),$(HANDOFF_METAL_TOP)))
 $(foreach design,frozen eco,$(foreach level,rrf_engine rrf_top,$(eval $(call handoff_manifest,$(design),$(level)))))
 $(eval $(call handoff_manifest,metal_eco,rrf_top))
+$(eval $(call handoff_level,lp,rrf_engine,$(HANDOFF_LP_ENGINE),$(HANDOFF_ECO_KIT),$(HANDOFF_LP_ENGINE)/views))
+$(eval $(call handoff_level,lp,rrf_top,$(HANDOFF_LP_TOP),$(HANDOFF_ECO_KIT),$(HANDOFF_LP_ENGINE)/views))
+$(eval $(call handoff_engine_views,lp,$(HANDOFF_LP_ENGINE)/views))
+$(eval $(call handoff_top_views,lp,$(HANDOFF_LP_ENGINE)/views,$(HANDOFF_ECO_KIT),$(HANDOFF_LP_TOP)))
+$(foreach level,rrf_engine rrf_top,$(eval $(call handoff_manifest,lp,$(level))))
 
 handoff-frozen: $(HANDOFF_BUILD)/frozen/rrf_engine/manifest.txt $(HANDOFF_BUILD)/frozen/rrf_top/manifest.txt
 handoff-eco: $(HANDOFF_BUILD)/eco/rrf_engine/manifest.txt $(HANDOFF_BUILD)/eco/rrf_top/manifest.txt
 handoff-metal-eco: $(HANDOFF_BUILD)/metal_eco/rrf_top/manifest.txt
-handoff: handoff-frozen handoff-eco handoff-metal-eco
+handoff-lp: $(HANDOFF_BUILD)/lp/rrf_engine/manifest.txt $(HANDOFF_BUILD)/lp/rrf_top/manifest.txt
+handoff: handoff-frozen handoff-eco handoff-metal-eco handoff-lp
