@@ -251,3 +251,68 @@ the RTL and the patch were written. The bench cases are in the patched testbench
        track numbers stay the check for mispaired events.
      - ``test=pairing``, case "cancelling slips" (both bits 0, the events between
        carrying the track of the seed before their own)
+
+Low-power derivative (release 1.3)
+----------------------------------
+
+The plan of the low-power derivative was reviewed before its synthesis and layout
+were written. Its levels are ``rrf_engine_lp`` and ``rrf_top_lp``, and the bench is
+the locked revision-2 bench, unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-21
+     - The synthesis script, the kit's Liberty and the layout settings all bar the
+       test-enable clock gate, so synthesis would have inferred no gate and the loss
+       would have shown only in sign-off's power figure.
+     - high
+     - The derivative's synthesis and layout settings free ``sg13g2_slgcp_1`` for
+       themselves only, and synthesis fails on fewer inferred gates than the
+       estimate's groups. Gate cloning is a Tcl stage of the flow.
+     - The synthesis step's gate count against ``runs/low_power_estimate.txt``
+       (``make lp-gate-count-case`` sees it fail); the power record,
+       ``runs/low_power.rst``
+   * - DR-22
+     - Synthesis ties every inferred gate's test enable low and the scan stage
+       reconnected only flip-flops, so in ``shift`` most registers would have been
+       clocked only when their functional enable happened to be high.
+     - high
+     - The scan stage puts every gate's ``SCE`` on ``scan_en`` and fails on a gate
+       tied or on another net, below the level's minimum gate count, or on a gate
+       without a test enable.
+     - ``make scan-gates-case`` (one gate tied low, the netlist as synthesized, too
+       few gates) and ``make scan-gates-flush-case``; the scan flush at both
+       derivative levels (``check-scan-lp``)
+   * - DR-23
+     - The tree aimed each SRAM's lead at the mean clock of all registers while the
+       flat check judged it against the registers at the SRAM's own pins, which
+       gating parts by a different amount for each SRAM.
+     - medium
+     - The tree aims and tunes each lead against the mean clock of that SRAM's own
+       pin registers, found as the flat check finds them; an SRAM branch may take
+       four buffers from the root where the pin registers sit behind gates.
+     - The flat clock check's SRAM leads at both derivative levels, all 26 SRAMs
+       (``check-flat-timing-lp``)
+   * - DR-24
+     - The derivative adds a partition and a top built from synthesis to detailed
+       routing to a CI that already took 1,390 s.
+     - medium
+     - CI builds the derivative's chain beside the frozen chain on threads of its
+       own and runs its routed subsets; no level is left out.
+     - CI's time on the release commit (README)
+   * - DR-25
+     - The block's aim was given as 174.0 mW, and the saving was counted from all
+       enable registers, about 1,400 of which already sit behind the design's own
+       gates.
+     - low
+     - The block's aim is 173.7 mW, and the saving is estimated from the ungated
+       enable registers' duty in the release workload before any layout.
+     - The estimate in ``runs/low_power.rst``, and sign-off's power figure at both
+       derivative levels (``[[goal]] power_mw``)
