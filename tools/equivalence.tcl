@@ -1,4 +1,5 @@
-set options [dict create blackbox {} clocks clk threads 4 budget 600 constants {scan_en 0} remove_port scan_out]
+set options [dict create blackbox {} clocks clk threads 4 budget 600 constants {scan_en 0} remove_port scan_out \
+    stages {} hints {} kit {}]
 set files {}
 foreach {name value} $argv {
     if {$name eq "--"} {
@@ -7,15 +8,23 @@ foreach {name value} $argv {
     }
     dict set options [string trimleft $name -] $value
 }
-foreach required {level netlist stages out} {
+foreach required {level netlist out} {
     if {![dict exists $options $required]} {
         puts "FAIL equivalence: -$required is missing"
         exit 1
     }
 }
 dict with options {}
+if {($stages eq "") == ($hints eq "")} {
+    puts "FAIL equivalence: give exactly one of -stages and -hints"
+    exit 1
+}
 set start [clock seconds]
 set platform_libs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+# a level synthesized on the updated kit is read with that kit's cells
+if {$kit ne ""} {
+    set platform_libs [file normalize $kit/lib]
+}
 set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set liberty [list $platform_libs/sg13g2_stdcell_slow_1p08V_125C.lib \
     $sram_libs/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
@@ -25,13 +34,38 @@ proc fail {message} {
     exit 1
 }
 
-foreach path [concat [list $netlist $stages] $files $liberty] {
+foreach path [concat [list $netlist] $stages $hints $files $liberty] {
     if {![file exists $path]} {
         fail "$path is missing"
     }
 }
 if {[llength $files] == 0} {
     fail "no RTL files"
+}
+
+# the hints' first comment lines name the keys that the job needs (clock gates as
+# enables, say) and the kept modules whose moves they leave open
+set needed {}
+if {$hints ne ""} {
+    if {![file exists $hints/hints.lec]} {
+        fail "$hints/hints.lec is missing"
+    }
+    set handle [open $hints/hints.lec]
+    foreach line [split [read $handle] \n] {
+        if {![string match #* $line]} break
+        set line [string trim [string range $line 1 end]]
+        if {[regexp {^the job needs (.*)$} $line -> keys]} {
+            foreach key [split $keys ,] {
+                if {![regexp {^\s*([a-z_]+):\s*(\S+)\s*$} $key -> name value]} {
+                    fail "key not read in $hints/hints.lec: $line"
+                }
+                dict set needed $name $value
+            }
+        } elseif {![string match generated-by:* $line]} {
+            puts "note: $hints/hints.lec: $line"
+        }
+    }
+    close $handle
 }
 
 # the checker refuses paths through links and inputs in its working folder
@@ -91,7 +125,13 @@ foreach port $remove_port {
 set handle [open $inputs/netlist.v w]
 puts -nonewline $handle $text
 close $handle
-file copy $stages $inputs/stages
+if {$hints ne ""} {
+    file copy $hints $inputs/hints
+    set guides inputs/hints
+} else {
+    file copy $stages $inputs/stages
+    set guides inputs/stages
+}
 
 # job
 set constant_map [join [lmap {name value} $constants {string cat "$name: $value"}] ", "]
@@ -111,7 +151,10 @@ if {[llength $clocks] > 1} {
     puts $job "control_rule: off"
 }
 puts $job "constants: {$constant_map}"
-puts $job "hints: \['inputs/stages'\]"
+dict for {name value} $needed {
+    puts $job "$name: $value"
+}
+puts $job "hints: \['$guides'\]"
 puts $job "threads: $threads"
 puts $job "budget_wall_s: $budget"
 puts $job "report_json: report.json"
@@ -134,5 +177,11 @@ puts "$level: $netlist against the RTL, exit $code, $seconds s"
 puts "  $verdict"
 if {$code != 0} {
     fail "eqcheck exit $code, see $out/run.log"
+}
+# a pass must be under the keys that the hints asked for
+dict for {name value} $needed {
+    if {[string first "$name: $value" $verdict] < 0} {
+        fail "the verdict does not name $name: $value, see $out/run.log"
+    }
 }
 puts "PASS equivalence of $level: $netlist"
