@@ -43,14 +43,20 @@ XPROP_TOP_ARGS ?=
 
 CHECK_ENV := FLOW_ENGINE_VIEWS=$(ENGINE_VIEWS)
 
+# what guides the equivalence search at each level: the synthesis stages, or a
+# synthesis run's hints (-hints DIR); EQUIVALENCE_OPTIONS adds to both runs
+EQUIVALENCE_ENGINE_GUIDE ?= -stages $(CHECK_ENGINE_STAGES)
+EQUIVALENCE_TOP_GUIDE ?= -stages $(CHECK_TOP_STAGES)
+EQUIVALENCE_OPTIONS ?=
+
 .PHONY: check-equivalence check-xprop check-scan check-hold-area check-flat-timing
 
 # equivalence of the last netlist of each level with the RTL, both levels even if one fails
 check-equivalence: $(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST)
 	@status=0; \
-	$(TCLSH) tools/equivalence.tcl -level rrf_engine -netlist $(CHECK_ENGINE_NETLIST) -stages $(CHECK_ENGINE_STAGES) \
+	$(TCLSH) tools/equivalence.tcl -level rrf_engine -netlist $(CHECK_ENGINE_NETLIST) $(EQUIVALENCE_ENGINE_GUIDE) $(EQUIVALENCE_OPTIONS) \
 		-out $(CHECK_BUILD)/equivalence/rrf_engine -threads $(CHECK_THREADS) -budget $(EQUIVALENCE_BUDGET_S) -clocks clk -- $(ENGINE_RTL) || status=1; \
-	$(TCLSH) tools/equivalence.tcl -level rrf_top -netlist $(CHECK_TOP_NETLIST) -stages $(CHECK_TOP_STAGES) \
+	$(TCLSH) tools/equivalence.tcl -level rrf_top -netlist $(CHECK_TOP_NETLIST) $(EQUIVALENCE_TOP_GUIDE) $(EQUIVALENCE_OPTIONS) \
 		-out $(CHECK_BUILD)/equivalence/rrf_top -threads $(CHECK_THREADS) -budget $(EQUIVALENCE_BUDGET_S) -clocks "clk pclk" -blackbox rrf_engine \
 		-- $(TOP_RTL) || status=1; \
 	exit $$status

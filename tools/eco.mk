@@ -207,11 +207,12 @@ endef
 $(eval $(call fill_lists,$(ENGINE_ECO_DIR)))
 $(eval $(call fill_lists,$(TOP_ECO_DIR)))
 
-# $(5) is empty for the whole list, or _half or _quarter
+# $(5) is empty for the whole list, or _half or _quarter; $(6) the partition views
+# that a top reads, the kit-update ECO's unless named
 define fill_parasitics
 $(2)/fill_parasitics$(5)/slow.spef: $(2)/fill_rects$(5).txt $(2)/final.def flow/fill_extract.tcl $(PARASITICS_SCRIPTS) $(4)
 	@mkdir -p $$(@D)
-	FLOW_LEVEL=$(1) FLOW_BUILD=$(3) FLOW_ENGINE_VIEWS=$(ENGINE_ECO_VIEWS) EXTRACT_KIT=$(KIT_DIR) \
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(3) FLOW_ENGINE_VIEWS=$(or $(6),$(ENGINE_ECO_VIEWS)) EXTRACT_KIT=$(KIT_DIR) \
 	EXTRACT_DEF=$(2)/final.def EXTRACT_FILL=$(2)/fill_rects$(5).txt EXTRACT_FOLDER=$$(@D) \
 	timeout 1800 $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit flow/fill_extract.tcl $(call logged,$$(@D)/extract.log)
 endef
