@@ -12,6 +12,7 @@ include eco/low_power.mk
 include tools/eco.mk
 include tools/metal_eco.mk
 include tools/low_power.mk
+include tools/low_power_checks.mk
 include eco/masks.mk
 include tools/handoff.mk
 
@@ -32,6 +33,9 @@ help:
 	@echo "make scan-gates-case scan-gates-flush-case"
 	@echo "                the clock gate check and the scan flush on gated netlists, each also"
 	@echo "                on a netlist with one gate's test enable tied low"
+	@echo "make check-equivalence-lp check-xprop-lp check-scan-lp check-hold-area-lp check-flat-timing-lp"
+	@echo "     check-fill-timing-lp check-floorplan-lp check-spares-lp check-gating-lp"
+	@echo "                the own checks at the low-power derivative levels"
 	@echo "make signoff    every level to GDS, the sign-off command at each and the own checks (outside CI)"
 
 vectors:

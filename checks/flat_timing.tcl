@@ -104,6 +104,15 @@ if {[llength $bare]} {
     stop "[llength $bare] loaded nets without parasitics, such as [lrange $bare 0 4]"
 }
 
+# the derivative's enable checks at the clock gates, a path group of their own
+if {$variant eq "lp"} {
+    set gates [get_cells -quiet -hierarchical -filter "ref_name == [lindex $scan_gate_masters 0]" *]
+    if {[llength $gates] == 0} {
+        stop "no clock gate in $top"
+    }
+    group_path -name clock_gating -to [get_pins -of_objects $gates -filter "lib_pin_name == GATE"]
+}
+
 # worst paths
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
@@ -113,6 +122,18 @@ if {![string is double -strict $setup] || ![string is double -strict $hold]} {
     stop "no slack read ($setup, $hold)"
 }
 set result [dict create scope $scope corner $corner mode $mode setup_ns $setup hold_ns $hold]
+if {$variant eq "lp"} {
+    dict set result clock_gating_gates [llength $gates]
+    foreach {kind delay} {setup max hold min} {
+        set paths [find_timing_paths -path_group clock_gating -path_delay $delay -group_path_count 1 -sort_by_slack]
+        if {[llength $paths] == 0} {
+            stop "no $kind path in the group clock_gating"
+        }
+        dict set result clock_gating_${kind}_ns [get_property [lindex $paths 0] slack]
+        dict set result clock_gating_${kind}_pin [get_full_name [get_property [lindex $paths 0] endpoint]]
+        report_checks -path_group clock_gating -path_delay $delay -digits 3
+    }
+}
 
 # clock figures from the rising edge at every sink: insertion and skew from the late
 # arrivals, the SRAM leads from arrivals midway between early and late, as the tree sets them

@@ -99,6 +99,13 @@ foreach corner $corners {
         }
         judge setup/$case [expr {[dict get $result setup_ns] >= 0}] "worst setup slack [ns [dict get $result setup_ns]] ns, flat"
         judge hold/$case [expr {[dict get $result hold_ns] >= 0}] "worst hold slack [ns [dict get $result hold_ns]] ns, flat"
+        if {[dict exists $result clock_gating_setup_ns]} {
+            set gating_setup [dict get $result clock_gating_setup_ns]
+            set gating_hold [dict get $result clock_gating_hold_ns]
+            judge clock_gating/$case [expr {$gating_setup >= 0 && $gating_hold >= 0}] \
+                "worst setup slack [ns $gating_setup] ns at [dict get $result clock_gating_setup_pin], hold\
+                [ns $gating_hold] ns at [dict get $result clock_gating_hold_pin], over [dict get $result clock_gating_gates] gates"
+        }
         judge insertion/$case [expr {[dict get $result clk_insertion_ns] <= $insertion_limit}] \
             "[ns [dict get $result clk_insertion_ns]] ns from the clock pin to [dict get $result clk_deepest_sink], at most $insertion_limit"
         dict for {key value} $result {
