@@ -2,13 +2,14 @@
 # points them at the placed layouts, and LP_LEVELS limits the floorplan, spare and gating checks
 LP_CHECK_STAGE ?= routed
 LP_LEVELS ?= rrf_engine rrf_top
-LP_CHECK_BUILD := $(CHECK_BUILD)/low_power
 ifeq ($(LP_CHECK_STAGE),routed)
+LP_CHECK_BUILD := $(CHECK_BUILD)/low_power
 LP_ENGINE_NETLIST := $(ENGINE_LP_OUT)/final.v
 LP_TOP_NETLIST := $(TOP_LP_OUT)/final.v
 LP_ENGINE_CHECK_DEF := $(ENGINE_LP_DEF)
 LP_TOP_CHECK_DEF := $(TOP_LP_DEF)
 else
+LP_CHECK_BUILD := $(CHECK_BUILD)/low_power_placed
 LP_ENGINE_NETLIST := $(ENGINE_LP_DIR)/placed.v
 LP_TOP_NETLIST := $(TOP_LP_DIR)/placed.v
 LP_ENGINE_CHECK_DEF := $(ENGINE_LP_DIR)/placed.def
@@ -29,12 +30,21 @@ LP_CHECK_VARS = CHECK_STAGE=$(LP_CHECK_STAGE) CHECK_BUILD=$(LP_CHECK_BUILD) \
 	ENGINE_RTL="$(ENGINE_LP_RTL)" TOP_RTL="$(TOP_LP_RTL)" XPROP_TOP_ARGS=eco/revision2.args \
 	ENGINE_LEF=$(ENGINE_LP_LEF) ENGINE_LIBS="$(ENGINE_LP_LIBS)" CHECK_ENV="$(LP_CHECK_ENV)"
 LP_HELD = $(foreach file,$(LP_CHECK_FILES),-o $(file))
+
+# the sub-make holds the layouts, so parasitics older than their layout go first
+define lp_fresh_parasitics
+	@for entry in rrf_engine:$(LP_ENGINE_CHECK_DEF) rrf_top:$(LP_TOP_CHECK_DEF); do \
+		folder=$(LP_CHECK_BUILD)/parasitics/$${entry%%:*}; \
+		if [ -f $$folder/slow.spef ] && [ $${entry#*:} -nt $$folder/slow.spef ]; then rm -rf $$folder; fi; \
+	done
+endef
 LP_CHECKS := check-parasitics check-equivalence check-xprop check-scan check-hold-area check-flat-timing
 
 .PHONY: $(addsuffix -lp,$(LP_CHECKS)) check-fill-timing-lp check-floorplan-lp check-spares-lp check-gating-lp \
 	check-gating-lp-case check-equivalence-lp-case
 
 $(addsuffix -lp,$(LP_CHECKS)): %-lp: $(LP_CHECK_FILES)
+	$(lp_fresh_parasitics)
 	$(MAKE) --no-print-directory $(LP_HELD) $* $(LP_CHECK_VARS)
 
 # flat timing with the fill of both levels as grounded shapes
@@ -99,6 +109,7 @@ gating_session = FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD)/$(1)_lp $(LP_CHECK_ENV
 	CHECK_PARASITICS=$(4) CHECK_REPORT=$(5).rpt $(6) timeout 1200 $(LAYPNR) -threads 1 -exit checks/gating_checks.tcl > $(5).log 2>&1
 LP_GATING_PARASITICS = $(foreach level,$(LP_LEVELS),$(LP_CHECK_BUILD)/parasitics/$(level)/slow.spef)
 check-gating-lp: $(LP_CHECK_FILES)
+	$(lp_fresh_parasitics)
 	$(MAKE) --no-print-directory $(LP_HELD) $(LP_GATING_PARASITICS) $(LP_CHECK_VARS)
 	@rm -rf $(LP_GATING)
 	@mkdir -p $(LP_GATING)
@@ -119,6 +130,7 @@ check-gating-lp: $(LP_CHECK_FILES)
 
 # a clock uncertainty past every enable's slack, where the gating check must fail
 check-gating-lp-case: $(LP_CHECK_FILES)
+	$(lp_fresh_parasitics)
 	$(MAKE) --no-print-directory $(LP_HELD) $(LP_CHECK_BUILD)/parasitics/rrf_engine/slow.spef $(LP_CHECK_VARS)
 	@mkdir -p $(LP_GATING)-case
 	@if $(call gating_session,rrf_engine,slow,$(LP_ENGINE_CHECK_DEF),$(LP_CHECK_BUILD)/parasitics/rrf_engine,$(LP_GATING)-case/late,CHECK_EXTRA_SDC=tests/cases/gating_late_enables.sdc); then \
