@@ -131,7 +131,9 @@ SIGNOFF_STEPS := \
 	check-fill-timing-lp:lp-fill-top,check-parasitics-lp:check-fill-timing-lp \
 	check-floorplan-lp:layout-lp-top:check-floorplan-lp \
 	check-spares-lp:layout-lp-top:check-spares-lp \
-	check-gating-lp:layout-lp-top:check-gating-lp \
+	check-gating-lp:check-parasitics-lp:check-gating-lp \
+	check-gating-lp-case:check-parasitics-lp:check-gating-lp-case \
+	check-equivalence-lp-case:layout-lp-engine:check-equivalence-lp-case \
 	lp-gate-count-case:layout-lp-engine:lp-gate-count-case
 
 signoff-layout-engine: gds-engine views-engine
