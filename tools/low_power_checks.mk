@@ -1,5 +1,6 @@
-# the derivative's own checks on the updated kit and its partition views; LP_CHECK_STAGE=placed
-# points them at the placed layouts, and LP_LEVELS limits the floorplan, spare and gating checks
+# the derivative's own checks run on the updated kit and its partition views.
+# LP_CHECK_STAGE=placed points them at the placed layouts, and LP_LEVELS limits the
+# floorplan, spare and gating checks to the levels named.
 LP_CHECK_STAGE ?= routed
 LP_LEVELS ?= rrf_engine rrf_top
 ifeq ($(LP_CHECK_STAGE),routed)
