@@ -70,7 +70,12 @@ early: $(ENGINE_PLACED_DEF) $(TOP_PLACED_DEF) views-engine
 doc/layout.png: $(TOP_GDS) flow/readme_picture.py
 	$${PYTHON_EXE:-python3} flow/readme_picture.py $(TOP_GDS) $@ > build/readme_picture.log 2>&1 || { cat build/readme_picture.log; exit 1; }
 
-picture: doc/layout.png
+# the low-power derivative's top, from its filled GDS
+doc/layout_lp.png: $(TOP_LP_GDS) flow/readme_picture.py
+	$${PYTHON_EXE:-python3} flow/readme_picture.py $(TOP_LP_GDS) $@ > build/readme_picture_lp.log 2>&1 \
+		|| { cat build/readme_picture_lp.log; exit 1; }
+
+picture: doc/layout.png doc/layout_lp.png
 
 # sign-off of every level: the frozen design, the kit-update ECO, the metal-only ECO
 # of the top and the low-power derivative, each rebuilt to GDS, the sign-off command at
