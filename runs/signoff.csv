@@ -27,6 +27,20 @@ rrf_engine_eco,setup_slack_ns,0.097189
 rrf_engine_eco,synth_cells,29541
 rrf_engine_eco,timed_endpoints,21088
 rrf_engine_eco,wire_length_um,1.73373e+06
+rrf_engine_lp,bench_cycles_per_event,369
+rrf_engine_lp,bench_rows16_cycles_per_event,446
+rrf_engine_lp,cell_area_um2,571413
+rrf_engine_lp,core_area_um2,1.24706e+06
+rrf_engine_lp,die_area_um2,1.24893e+06
+rrf_engine_lp,excepted_endpoints,0
+rrf_engine_lp,exceptions,4
+rrf_engine_lp,hold_slack_ns,0.047672
+rrf_engine_lp,period_ns,6.25
+rrf_engine_lp,power_mw,32.1544
+rrf_engine_lp,setup_slack_ns,0.26505
+rrf_engine_lp,synth_cells,24818
+rrf_engine_lp,timed_endpoints,21692
+rrf_engine_lp,wire_length_um,1.62063e+06
 rrf_top,bench_cycles_per_event,369
 rrf_top,bench_rows16_cycles_per_event,446
 rrf_top,cell_area_um2,429156
@@ -57,6 +71,21 @@ rrf_top_eco,setup_slack_ns,0.436644
 rrf_top_eco,synth_cells,17126
 rrf_top_eco,timed_endpoints,19010
 rrf_top_eco,wire_length_um,1.85442e+06
+rrf_top_lp,bench_cycles_per_event,369
+rrf_top_lp,bench_rows16_cycles_per_event,446
+rrf_top_lp,cell_area_um2,435398
+rrf_top_lp,core_area_um2,6.07978e+06
+rrf_top_lp,die_area_um2,6.07978e+06
+rrf_top_lp,excepted_endpoints,3624
+rrf_top_lp,exceptions,11
+rrf_top_lp,hold_slack_ns,0.050209
+rrf_top_lp,max_delays_ns,6.25
+rrf_top_lp,period_ns,6.25
+rrf_top_lp,power_mw,155.383
+rrf_top_lp,setup_slack_ns,0.176018
+rrf_top_lp,synth_cells,13591
+rrf_top_lp,timed_endpoints,19670
+rrf_top_lp,wire_length_um,1.79457e+06
 rrf_top_metal_eco,bench_cycles_per_event,369
 rrf_top_metal_eco,bench_rows16_cycles_per_event,446
 rrf_top_metal_eco,cell_area_um2,454578
