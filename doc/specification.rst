@@ -660,3 +660,41 @@ Sign-off proves the patch: ``equiv`` against the patched RTL's synthesis with th
 kit-update ECO's master swaps, ``rtl`` against the patched RTL, and ``frozen``
 against the kit-update ECO's final DEF, with base layers, ports, pins, pin order and
 outline kept.
+
+Low-power derivative
+--------------------
+
+The derivative ``rrf_engine_lp``, placed four times under ``rrf_top_lp``, carries the
+function of revision 2 and replaces release 1.2 in place: ports, pin shapes, pin
+order, outline, SRAM and partition places, power grid and layers are those of
+``rrf_engine_eco`` and ``rrf_top_metal_eco``, and every limit of the kit-update ECO
+levels holds. It is built afresh on the updated kit from the same RTL, with the
+enable registers' clocks gated.
+
+Gating
+~~~~~~
+
+Synthesis turns each register enable of at least eight bits into ``sg13g2_slgcp_1``
+gates, at most eight registers behind a gate, so that no buffer is needed behind it
+within the kit's fanout limit of eight. Eight is the width at which the gating
+estimate (runs/low_power.rst) saves most a register at the workload's mean enable
+duty. Registers already behind the design's own gates, the synchronizers' registers
+and the SRAM clock pins get no gate, and registers with no enable stay ungated. The
+aims are at most 36.0 mW for the partition and 173.7 mW for the block on the
+release workload, 20% below the kit-update ECO levels.
+
+In ``shift`` every gate passes the clock, because the scan stage puts each gate's
+test enable on ``scan_en``; in ``func`` and in capture the gate's enable decides.
+The enable's setup and hold at the gate's clock pin form the path group
+``clock_gating``, reported at every corner. A gate whose registers span more than
+200 um (half the perimeter of their box) is cloned before detailed placement, one
+clone for each part, so that the gated branch stays short.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built through the gates with the limits of the released levels. Each
+SRAM's lead is aimed at 0.73 ns and tuned against the mean clock of the registers at
+that SRAM's own pins, the reference of the flat check, since the gates delay the
+address and write-data registers behind them and leave the read-data and enable
+registers free. An SRAM branch may take up to four buffers from the tree's root.
