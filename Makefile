@@ -36,6 +36,8 @@ help:
 	@echo "make check-equivalence-lp check-xprop-lp check-scan-lp check-hold-area-lp check-flat-timing-lp"
 	@echo "     check-fill-timing-lp check-floorplan-lp check-spares-lp check-gating-lp"
 	@echo "                the own checks at the low-power derivative levels"
+	@echo "make low-power-record  measured power of the derivative beside the kit-update ECO's"
+	@echo "                (runs/low_power_measured.txt); low-power-record-case its bad inputs"
 	@echo "make signoff    every level to GDS, the sign-off command at each and the own checks (outside CI)"
 
 vectors:
@@ -139,7 +141,9 @@ SIGNOFF_STEPS := \
 	check-gating-lp:check-parasitics-lp:check-gating-lp \
 	check-gating-lp-case:check-parasitics-lp:check-gating-lp-case \
 	check-equivalence-lp-case:layout-lp-engine:check-equivalence-lp-case \
-	lp-gate-count-case:layout-lp-engine:lp-gate-count-case
+	lp-gate-count-case:layout-lp-engine:lp-gate-count-case \
+	low-power-record:signoff-engine-eco,signoff-top-eco,signoff-engine-lp,signoff-top-lp:low-power-record \
+	low-power-record-case::low-power-record-case
 
 signoff-layout-engine: gds-engine views-engine
 signoff-layout-lp-engine: lp-engine lp-views
