@@ -87,9 +87,15 @@ RECORD_CELL_LIB ?= $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 RECORD_REGISTERS = $(PYTHON) flow/gating_registers.py --liberty $(RECORD_CELL_LIB)
 
+RECORD_ESTIMATE_GROUPS := $(foreach level,rrf_engine rrf_top,$(LOW_POWER_ESTIMATE)/$(level)/groups.tsv)
+
 .PHONY: low-power-record low-power-record-case
 
-low-power-record:
+# the estimate's groups with their predicted saving, from a run of the estimate on this build
+$(RECORD_ESTIMATE_GROUPS):
+	$(MAKE) --no-print-directory low-power-estimate
+
+low-power-record: $(RECORD_ESTIMATE_GROUPS)
 	@mkdir -p $(LOW_POWER_RECORD)
 	$(RECORD_REGISTERS) --netlist $(RECORD_ENGINE_ECO_NETLIST) --activity $(RECORD_ENGINE_ECO)/activity/activity.tcl \
 		--clock clk --out $(LOW_POWER_RECORD)/rrf_engine_eco_registers.tsv --out-tree $(LOW_POWER_RECORD)/rrf_engine_eco_tree.tsv
@@ -100,6 +106,7 @@ low-power-record:
 	$(RECORD_REGISTERS) --netlist $(RECORD_TOP_LP_NETLIST) --activity $(RECORD_TOP_LP)/activity/activity.tcl \
 		--clock clk --clock pclk --out $(LOW_POWER_RECORD)/rrf_top_lp_registers.tsv --out-tree $(LOW_POWER_RECORD)/rrf_top_lp_tree.tsv
 	$(PYTHON) flow/power_record.py --liberty $(RECORD_CELL_LIB) --estimate runs/low_power_estimate.txt --out $(LOW_POWER_RECORD) \
+		$(foreach file,$(RECORD_ESTIMATE_GROUPS),--estimate-groups $(file)) \
 		--level rrf_engine --copies 4 --clocks clk --lp-config signoff/rrf_engine_lp.toml \
 		--eco $(RECORD_ENGINE_ECO) --eco-netlist $(RECORD_ENGINE_ECO_NETLIST) --eco-registers $(LOW_POWER_RECORD)/rrf_engine_eco_registers.tsv \
 		--lp $(RECORD_ENGINE_LP) --lp-netlist $(RECORD_ENGINE_LP_NETLIST) --lp-registers $(LOW_POWER_RECORD)/rrf_engine_lp_registers.tsv \

@@ -78,6 +78,19 @@ def read_report(folder):
     return report, layout
 
 
+def read_groups(path):
+    groups = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        for column in ("enable", "hold_level", "registers", "saving_mw"):
+            if column not in header:
+                fail(f"{path} has no column {column}")
+        for line in handle:
+            row = dict(zip(header, line.rstrip("\n").split("\t")))
+            groups[row["enable"], row["hold_level"]] = (int(row["registers"]), float(row["saving_mw"]))
+    return groups
+
+
 def unit_of(name):
     return name.split(".", 1)[0] if "." in name else None
 
@@ -353,12 +366,16 @@ def main():
     parser.add_argument("--lp-registers", action="append", required=True)
     parser.add_argument("--lp-config", action="append")
     parser.add_argument("--estimate")
+    parser.add_argument("--estimate-groups", action="append")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     count = len(args.level)
     for option in ("copies", "clocks", "eco", "eco_netlist", "eco_registers", "lp", "lp_netlist", "lp_registers"):
         if len(getattr(args, option)) != count:
+            fail(f"--{option.replace('_', '-')} is given {len(getattr(args, option))} times for {count} levels")
+    for option in ("lp_config", "estimate_groups"):
+        if getattr(args, option) and len(getattr(args, option)) != count:
             fail(f"--{option.replace('_', '-')} is given {len(getattr(args, option))} times for {count} levels")
 
     library = parse_liberty(args.liberty)
@@ -382,7 +399,8 @@ def main():
         eco = Level(name, args.eco[index], args.eco_netlist[index], args.eco_registers[index], library, clocks, partition)
         lp = Level(name, args.lp[index], args.lp_netlist[index], args.lp_registers[index], library, clocks, partition)
         estimate, groups, width = estimate_of(args.estimate, name)
-        section(lines, name, eco, lp, args.out, groups, width)
+        group_file = args.estimate_groups[index] if args.estimate_groups else None
+        section(lines, name, eco, lp, args.out, groups, width, group_file)
 
         # the report's figure holds the level's own cells, or those and its partitions
         aim = aim_of(args.lp_config[index]) if args.lp_config else None
@@ -429,7 +447,7 @@ def main():
     print(text, end="")
 
 
-def section(lines, name, eco, lp, out, groups, width):
+def section(lines, name, eco, lp, out, groups, width, group_file):
     lines.append(f"== {name}")
     lines.append(f"ECO run: {run_name(eco)}")
     lines.append(f"derivative run: {run_name(lp)}")
@@ -458,13 +476,18 @@ def section(lines, name, eco, lp, out, groups, width):
     lines.append("")
 
     # power by unit
-    lines.append(f"{'unit':<32}{'ECO mW':>10}{'LP mW':>10}{'diff mW':>10}")
-    eco_units, _ = sums(eco, lambda instance: eco.unit[instance] if eco.kind[instance] != "partitions" else None)
-    lp_units, _ = sums(lp, lambda instance: lp.unit[instance] if lp.kind[instance] != "partitions" else None)
-    order = sorted(set(eco_units) | set(lp_units), key=lambda unit: (-eco_units.get(unit, 0.0), unit))
-    for unit in order:
-        lines.append(f"{unit:<32}{eco_units.get(unit, 0.0):>10.3f}{lp_units.get(unit, 0.0):>10.3f}"
-                     f"{lp_units.get(unit, 0.0) - eco_units.get(unit, 0.0):>+10.3f}")
+    lines.append(f"{'unit':<32}{'ECO regs':>10}{'clock':>8}{'all mW':>9}{'LP regs':>10}{'clock':>8}{'all mW':>9}{'diff mW':>10}")
+    table = {}
+    for key, level in (("eco", eco), ("lp", lp)):
+        for part, test in (("registers", lambda kind: kind.startswith("registers")),
+                           ("clock", lambda kind: kind.startswith("clock tree")),
+                           ("all", lambda kind: kind != "partitions")):
+            table[key, part], _ = sums(level, lambda instance: level.unit[instance] if test(level.kind[instance]) else None)
+    units = {**table["lp", "all"], **table["eco", "all"]}
+    for unit in sorted(units, key=lambda unit: (-table["eco", "all"].get(unit, 0.0), unit)):
+        values = [table[key, part].get(unit, 0.0) for key in ("eco", "lp") for part in ("registers", "clock", "all")]
+        lines.append(f"{unit:<32}{values[0]:>10.3f}{values[1]:>8.3f}{values[2]:>9.3f}{values[3]:>10.3f}{values[4]:>8.3f}"
+                     f"{values[5]:>9.3f}{values[5] - values[2]:>+10.3f}")
     lines.append("")
 
     # each register from its class in the ECO level to its class in the derivative
@@ -518,34 +541,58 @@ def section(lines, name, eco, lp, out, groups, width):
         for register, enable in eco.enable.items():
             if eco.register_kind[register] == "enable":
                 members[enable].append(register)
-        chosen = [group for group in members.values() if len(group) >= width]
+        chosen = {enable: group for enable, group in members.items() if len(group) >= width}
         if len(chosen) != groups:
             fail(f"{name}: the ECO netlist has {len(chosen)} enable groups of {width} or more, the estimate {groups}")
-        candidates = {register for group in chosen for register in group}
+        share = {}
+        if group_file is not None:
+            saving = read_groups(group_file)
+            for enable, group in chosen.items():
+                if enable not in saving or saving[enable][0] != len(group):
+                    fail(f"{group_file} has no group of {len(group)} registers on the enable {'|'.join(enable)}")
+                for register in group:
+                    share[register] = saving[enable][1] / len(group)
+        candidates = {register for group in chosen.values() for register in group}
         lines.append(f"the estimate's {groups} groups of {width} or more ({len(candidates)} registers), by unit, "
                      "and what the derivative made of them")
-        lines.append(f"{'unit':<32}{'candidates':>11}{'gated':>7}{'ungated':>9}{'ungated LP mW':>15}{'ECO duty':>10}")
-        by_unit = defaultdict(lambda: [0, 0, 0, 0.0, 0.0])
+        lines.append(f"{'unit':<32}{'candidates':>11}{'gated':>7}{'ungated':>9}{'ungated LP mW':>15}{'ECO duty':>10}"
+                     f"{'saving, estimate':>18}{'measured':>10}")
+        by_unit = defaultdict(lambda: [0, 0, 0, 0.0, 0.0, 0.0])
         for register in candidates:
             row = by_unit[eco.unit[register]]
             row[0] += 1
+            row[5] += share.get(register, 0.0)
             if lp.register_kind.get(register) == "inferred gate":
                 row[1] += 1
             else:
                 row[2] += 1
                 row[3] += lp.power.get(register, 0.0)
                 row[4] += eco.duty.get(register, 0.0)
-        for unit, (number, gated, left, power, duty) in sorted(by_unit.items(), key=lambda item: (-item[1][3], item[0])):
+        measured = {unit: table["eco", "all"].get(unit, 0.0) - table["lp", "all"].get(unit, 0.0) for unit in units}
+
+        def estimate_columns(estimated, found):
+            return f"{estimated:>18.3f}{found:>10.3f}" if share else ""
+
+        for unit, (number, gated, left, power, duty, estimated) in sorted(
+                by_unit.items(), key=lambda item: (-item[1][5], -item[1][3], item[0])):
             mean = f"{duty / left:.3f}" if left else "-"
-            lines.append(f"{unit:<32}{number:>11}{gated:>7}{left:>9}{power:>15.3f}{mean:>10}")
+            lines.append(f"{unit:<32}{number:>11}{gated:>7}{left:>9}{power:>15.3f}{mean:>10}"
+                         f"{estimate_columns(estimated, measured.get(unit, 0.0))}")
+        rest = sum(value for unit, value in measured.items() if unit not in by_unit)
+        if share:
+            lines.append(f"{'other units':<32}{'':>52}{estimate_columns(0.0, rest)}")
         rows = by_unit.values()
         lines.append(f"{'all':<32}{sum(row[0] for row in rows):>11}{sum(row[1] for row in rows):>7}"
-                     f"{sum(row[2] for row in rows):>9}{sum(row[3] for row in rows):>15.3f}")
+                     f"{sum(row[2] for row in rows):>9}{sum(row[3] for row in rows):>15.3f}{'':>10}"
+                     f"{estimate_columns(sum(row[5] for row in rows), sum(measured.values()))}")
         extra = [register for register, kind in lp.register_kind.items()
                  if kind == "inferred gate" and register not in candidates]
         lines.append(f"{len(extra)} registers behind inferred gates were not candidates "
                      f"(ECO {sum(eco.power.get(register, 0.0) for register in extra):.3f} mW, "
                      f"derivative {sum(lp.power[register] for register in extra):.3f} mW)")
+        if share:
+            lines.append("a unit's estimated saving is its registers' share of their groups' saving; the measured saving is")
+            lines.append("the unit's ECO power less its derivative power, with the clock cells that feed it alone")
         lines.append("")
 
     # registers left ungated in the derivative, by unit
