@@ -158,3 +158,222 @@ The step must stop with its own message::
 
 With a clock line added to that activity file, the step finds the register's enable
 at a duty of 0.25 and passes.
+
+Measured
+--------
+
+Sign-off's workload power of the derivative is compared here with that of the
+kit-update ECO levels (release 1.2 run), at the typical corner and on the same bench
+and workload. The derivative's figures come from the development run. For the
+partition this is the full sign-off run of ``rrf_engine_lp``. For the top it is a run
+of the power check alone on the same layout of ``rrf_top_lp``, until the top's full
+run ends. ``make low-power-record`` writes the summary, which is committed as
+``runs/low_power_measured.txt`` and names each run with the hash of its layout. The
+four sign-off folders are make variables (``RECORD_ENGINE_ECO``, ``RECORD_TOP_ECO``,
+``RECORD_ENGINE_LP`` and ``RECORD_TOP_LP``, by default ``build/signoff/<level>``), and
+the run takes about 40 seconds on one thread.
+
+``flow/power_record.py`` reads each level's instance power together with the netlist
+of the same layout. It stops if the two differ in one instance name or cell, or if
+the report's total is not the sum of the instances (at the top, with or without the
+partitions' own runs). Registers are the sequential cells that a clock port reaches.
+They are split by the clock gate nearest above them in the netlist, and the ungated
+ones by whether ``flow/gating_registers.py`` finds an enable, as in the estimate. The
+clock tree is every buffer, inverter and clock gate that a clock reaches. The
+design's own gates, the inferred gates (``clockgate$_N``) and their clones
+(``clockgate$_N_cloneM``) are given separately. SRAMs are the 256x32 macros. Other
+logic is the rest, including the repair and hold buffers. A unit is the first part of
+an instance name. A clock cell with a flat name goes to the unit that holds all of
+its sinks, or else to the shared tree.
+
+=================  ========  =========  ============  ============  ======
+level              ECO, mW   aim, mW    estimate, mW  measured, mW  change
+=================  ========  =========  ============  ============  ======
+partition          45.44     36.0       33.2          32.15         -29.2%
+top's own cells    35.44                18.2          26.77         -24.5%
+block              217.20    173.7      151.1         155.38        -28.5%
+=================  ========  =========  ============  ============  ======
+
+Both aims are met. The block is four partitions and the top's own cells. By class:
+
+=======================================  ==========  ==========  ==========  ==========
+class, mW                                partition   partition   top's own   top's own
+                                         ECO         derivative  ECO         derivative
+=======================================  ==========  ==========  ==========  ==========
+registers behind the design's own gates  0.57        0.56
+registers behind inferred gates                      2.54                    5.06
+enable registers, ungated                14.04       0.73        21.76       8.46
+registers with no enable                 6.14        6.11        2.93        2.93
+clock tree, free-running buffers         8.08        4.72        10.05       6.98
+clock tree, buffers behind gates         0.13        0.64                    1.42
+clock tree, the design's own gates       0.01        0.01
+clock tree, inferred gates                           0.94                    1.15
+clock tree, inferred gate clones                     0.06                    0.03
+SRAMs                                    12.14       12.14       0.09        0.09
+other logic                              4.33        3.72        0.61        0.64
+total                                    45.44       32.15       35.44       26.77
+=======================================  ==========  ==========  ==========  ==========
+
+By unit, with the clock cells that feed one unit alone counted in that unit:
+
+===============================  ========  ==========  ========
+partition unit                   ECO, mW   derivative  change
+===============================  ========  ==========  ========
+``u_refit``                      16.27     9.89        -6.38
+accumulator banks (four)         15.85     15.55       -0.30
+``u_peak_finder``                3.65      1.07        -2.58
+shared clock tree                3.46      2.41        -1.05
+``u_link_rx``                    1.85      0.26        -1.59
+``u_vote_generator``             1.59      0.89        -0.70
+own module and repair buffers    1.33      1.09        -0.24
+``u_hit_store``                  0.96      0.89        -0.07
+``u_link_tx``                    0.46      0.07        -0.39
+``u_registers``                  0.03      0.04        +0.01
+===============================  ========  ==========  ========
+
+===============================  ========  ==========  ========
+top unit                         ECO, mW   derivative  change
+===============================  ========  ==========  ========
+``u_config_registers``           6.97      7.27        +0.30
+shared clock tree                4.65      3.38        -1.27
+``u_hit_buffer``                 4.49      1.89        -2.61
+dispatch slices (four)           3.71      4.07        +0.36
+result slices (four)             3.62      4.48        +0.85
+``u_mass_id``                    3.02      0.57        -2.45
+``u_seed_buffer``                2.04      0.83        -1.22
+own module and repair buffers    2.03      2.21        +0.18
+``u_descriptor_fifo``            1.43      0.22        -1.21
+``u_reorder``                    1.22      0.83        -0.39
+``u_result_out``                 1.07      0.11        -0.96
+``u_dispatch``                   0.53      0.21        -0.32
+APB bridge and crossing          0.51      0.57        +0.07
+flags and reset synchronizers    0.15      0.15        0.00
+===============================  ========  ==========  ========
+
+Synthesis inferred 287 gates in the partition and 317 at the top. The gate-cloning
+stage split those whose registers spread past 200 um, which gave 23 clones in the
+partition and 14 at the top. No gate drives more than eight registers, and every
+register keeps its name from the ECO level to the derivative. The widths below
+count the registers that each gate drives directly, after cloning:
+
+=====  ===============  ===============  ===============  ===============
+width  partition gates  partition        top gates        top
+       and clones       registers        and clones       registers
+=====  ===============  ===============  ===============  ===============
+1      1 + 4            5                1 + 2            3
+2      0 + 5            10               0 + 6            12
+3      8                24               5                15
+4      8 + 14           88               19 + 6           100
+5      2                10               19               95
+6      14               84               14               84
+7      90               630              130              910
+8      164              1,312            129              1,032
+all    287 + 23         2,163            317 + 14         2,251
+=====  ===============  ===============  ===============  ===============
+
+The gates and clones take 1.00 mW in the partition and 1.18 mW at the top. That is
+about 3.2 uW a gate in the partition and 3.6 uW at the top, where the estimate took
+2.4 uW for a gate's clock pin.
+
+Registers with no enable stay ungated. They are the same registers at both levels,
+and their power is unchanged:
+
+=========  ===========================================================  =========  =========
+level      unit                                                         registers  power, mW
+=========  ===========================================================  =========  =========
+partition  ``u_refit`` (multiplier chunks, products, squares)           511        3.54
+partition  accumulator banks, 68 each                                   272        1.96
+partition  ``u_vote_generator``                                         44         0.31
+partition  ``u_hit_store``                                              37         0.24
+partition  ``u_peak_finder``                                            5          0.05
+top        own module (engine configuration fan-out, returned data)     200        1.36
+top        ``u_hit_buffer``                                             142        0.81
+top        ``u_reorder``                                                44         0.29
+top        ``u_seed_buffer``                                            43         0.27
+top        per-engine flags, reset synchronizers and single flags       39         0.21
+=========  ===========================================================  =========  =========
+
+The partition has 869 such registers (6.11 mW) and the top has 468 (2.93 mW). The
+lists of every ungated register, with its power and enable duty, are written to
+``build/flow/low_power_record/<level>_ungated_registers.tsv``.
+
+Estimate and measure
+~~~~~~~~~~~~~~~~~~~~
+
+The partition comes in 1.1 mW below the estimate. Synthesis gated all 1,987
+registers of the estimate's groups. It also gated 176 registers outside them, whose
+own power fell by 0.81 mW. The clock tree as a whole (6.37 mW) is within 0.02 mW of
+the estimate's 6.39 mW. The estimate counts the leaves that a gate frees against its
+group, but the measure shows part of that saving in the shared tree (1.05 mW). The
+accumulator banks saved 0.30 mW against the 0.67 mW estimated, mainly because their
+own clock cells rose from 0.47 to 0.76 mW.
+
+The top's own cells come in 8.6 mW above the estimate. The record's table of the
+estimate's groups shows where:
+
+::
+
+   unit                             candidates  gated  ungated  ungated LP mW  ECO duty  saving, estimate  measured
+   u_config_registers                      802      0      802          5.490     0.000             6.686    -0.298
+   u_config_cdc                             32      0       32          0.219     0.003             0.269    -0.019
+   u_apb_bridge                             75      0       75          0.128     0.007             0.194    -0.046
+   u_dispatch_slice0                       130     65       65          0.369     0.989             0.011    -0.074
+   u_result_slice0                         130    130        0          0.000         -            -0.008    -0.242
+   all                                    3308   2146     1162          7.280                      17.290     8.672
+
+The configuration path got no gate, and it accounts for 7.5 mW of the difference.
+This path is the 802 configuration registers, 75 registers of the APB bridge and 32
+of the configuration crossing. The top's synthesis log counts 894 registers that got
+no gate because their enable was late or had no timing, and 144 more in sets smaller
+than eight. The log gives the counts only. The configuration registers' enable
+decodes the write flag and the address. ``rrf_config_cdc`` passes these through
+from registers that the bridge holds on ``pclk``, so that enable starts on another
+clock. Those registers still take 5.60 mW, and the clock cells that feed them alone
+rose from 1.37 to 1.66 mW in the new tree.
+
+The dispatch and result slices account for another 1.2 mW. Their registers load in
+99% of cycles, and the estimate gave them 0.03 mW in all. Synthesis still gated
+every result slice register of the estimate's groups and half of each dispatch
+slice. The registers saved nothing, and the gates and the subtrees behind them added
+1.21 mW. The other units, with the shared tree, saved 0.1 mW more than estimated.
+For example, ``u_hit_buffer`` saved 2.61 mW against 2.88 mW and ``u_mass_id`` 2.45 mW
+against 2.64 mW.
+
+What limits the saving
+~~~~~~~~~~~~~~~~~~~~~~
+
+In the partition, 23.0 mW of the 32.15 mW is in parts that enable gating can't
+reduce further:
+
+- the five SRAMs (12.14 mW);
+- the registers with no enable (6.11 mW);
+- the free-running tree (4.72 mW), whose leaves still feed those registers, the
+  SRAMs and the gates.
+
+The gated registers still take 2.54 mW, about 1.2 uW each. The inferred gates and
+clones take 1.00 mW, and the buffers behind all gates 0.64 mW (0.13 mW behind the
+design's own gates at the ECO level). At the top, the largest limit is the configuration path.
+Its 818 registers (5.60 mW, enable duty under 0.001) are the best candidates of the
+level, and they are ungated. Next come the high-duty slices (1.21 mW lost) and the
+468 registers with no enable (2.93 mW). Two changes would recover most of the top's
+difference, and neither has been tried:
+
+- The result and dispatch slices can be listed among the synthesis exceptions
+  (``SYNTH_CLOCK_GATE_EXCEPT``) to recover about 1.2 mW.
+- Synthesis can gate the configuration registers only if it sees their enable as
+  timed to ``clk``. A constraint for synthesis alone, like the one that times
+  ``test_mode``, may be enough. Registering the write flag and the address on
+  ``clk`` inside the crossing would also work, but the derivative keeps the RTL
+  unchanged. The estimate gives those groups 7.1 mW.
+
+Unchecked
+~~~~~~~~~
+
+- The top's figure comes from the power check alone. The full sign-off run of
+  ``rrf_top_lp`` has not ended, and the record must be regenerated from it.
+- Sign-off's activity comes from a run without cell delays, so glitch power is left
+  out at both levels, as in the released figures.
+- The reason that the configuration path was left ungated is taken from the
+  synthesis log's count and from the RTL. No synthesis run has tested it.
+- A unit's measured saving counts only the clock cells that feed that unit alone.
+  The shared tree and the flat repair buffers are given as separate rows.
