@@ -558,7 +558,7 @@ def section(lines, name, eco, lp, out, groups, width, group_file):
         lines.append(f"{'unit':<32}{'candidates':>11}{'gated':>7}{'ungated':>9}{'ungated LP mW':>15}{'ECO duty':>10}"
                      f"{'saving, estimate':>18}{'measured':>10}")
         by_unit = defaultdict(lambda: [0, 0, 0, 0.0, 0.0, 0.0])
-        for register in candidates:
+        for register in sorted(candidates):
             row = by_unit[eco.unit[register]]
             row[0] += 1
             row[5] += share.get(register, 0.0)
@@ -574,7 +574,7 @@ def section(lines, name, eco, lp, out, groups, width, group_file):
             return f"{estimated:>18.3f}{found:>10.3f}" if share else ""
 
         for unit, (number, gated, left, power, duty, estimated) in sorted(
-                by_unit.items(), key=lambda item: (-item[1][5], -item[1][3], item[0])):
+                by_unit.items(), key=lambda item: (-round(item[1][5], 6), -round(item[1][3], 6), item[0])):
             mean = f"{duty / left:.3f}" if left else "-"
             lines.append(f"{unit:<32}{number:>11}{gated:>7}{left:>9}{power:>15.3f}{mean:>10}"
                          f"{estimate_columns(estimated, measured.get(unit, 0.0))}")
