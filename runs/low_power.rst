@@ -164,10 +164,10 @@ Measured
 
 Sign-off's workload power of the derivative is compared here with that of the
 kit-update ECO levels (release 1.2 run), at the typical corner and on the same bench
-and workload. The derivative's figures come from the development run. For the
-partition this is the full sign-off run of ``rrf_engine_lp``. For the top it is a run
-of the power check alone on the same layout of ``rrf_top_lp``, until the top's full
-run ends. ``make low-power-record`` writes the summary, which is committed as
+and workload. The derivative's figures come from the full sign-off runs of
+``rrf_engine_lp`` and ``rrf_top_lp`` in the development run. The top's run counts each
+partition with the 32.15 mW of the partition's own run, which gives the block's
+figure. ``make low-power-record`` writes the summary, which is committed as
 ``runs/low_power_measured.txt`` and names each run with the hash of its layout. The
 four sign-off folders are make variables (``RECORD_ENGINE_ECO``, ``RECORD_TOP_ECO``,
 ``RECORD_ENGINE_LP`` and ``RECORD_TOP_LP``, by default ``build/signoff/<level>``), and
@@ -369,8 +369,10 @@ difference, and neither has been tried:
 Unchecked
 ~~~~~~~~~
 
-- The top's figure comes from the power check alone. The full sign-off run of
-  ``rrf_top_lp`` has not ended, and the record must be regenerated from it.
+- Both derivative runs end in FAIL, though their power checks pass. The
+  partition's run fails only because the sign-off record has no row for it, and the
+  top's run fails only because its levels check reads that partition verdict. The
+  power figures do not depend on either.
 - Sign-off's activity comes from a run without cell delays, so glitch power is left
   out at both levels, as in the released figures.
 - The reason that the configuration path was left ungated is taken from the
