@@ -130,8 +130,8 @@ SIGNOFF_STEPS := \
 	layout-lp-top:layout-lp-engine:lp-top \
 	lp-fill-engine:layout-lp-top:lp-fill-engine \
 	lp-fill-top:lp-fill-engine:lp-fill-top \
-	signoff-engine-lp:lp-fill-engine:signoff-engine-lp \
-	signoff-top-lp:lp-fill-top,signoff-engine-lp:signoff-top-lp \
+	signoff-engine-lp:lp-fill-engine,eco-engine:signoff-engine-lp \
+	signoff-top-lp:lp-fill-top,signoff-engine-lp,metal-eco:signoff-top-lp \
 	check-released-floorplan:metal-eco,eco-engine:check-released-floorplan \
 	check-parasitics-lp:layout-lp-top:check-parasitics-lp \
 	$(foreach check,$(SIGNOFF_LP_CHECKS),$(check)-lp:check-parasitics-lp:$(check)-lp) \
