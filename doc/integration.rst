@@ -11,7 +11,7 @@ receives. Port formats are in :doc:`interface` and the physical plan in
 Views
 -----
 
-``make handoff`` builds three sets of views. Each set is one revision of the block,
+``make handoff`` builds four sets of views. Each set is one revision of the block,
 which software reads in ``ID`` (doc/interface.rst):
 
 ====================================  ==========  ==========================================
@@ -19,8 +19,18 @@ folder                                revision    contents
 ====================================  ==========  ==========================================
 ``build/handoff/frozen/LEVEL/``       1           the frozen design, releases 1.0 and 1.1
 ``build/handoff/eco/LEVEL/``          1           the kit-update ECO, release 1.1
-``build/handoff/metal_eco/rrf_top/``  2           the metal-only ECO of the top, release 1.2
+``build/handoff/metal_eco/rrf_top/``  2           the metal-only ECO of the top, releases 1.2
+                                                  and 1.3 (1.3 keeps more of the released fill)
+``build/handoff/lp/LEVEL/``           2           the low-power derivative, release 1.3
 ====================================  ==========  ==========================================
+
+The low-power set is revision 2, a drop-in for release 1.2: ``rrf_top_lp`` has the
+same ports, pin shapes, pin order and outline as ``rrf_top_metal_eco``, and its
+partition ``rrf_engine_lp`` those of ``rrf_engine_eco``, so a chip built on release
+1.2 takes it without a change of its own floorplan or wiring. Inside, every layer
+differs, since it was laid out afresh with clock gates. Its workload power is
+155.4 mW against 217.2 mW, and it is read with the updated kit like the ECO set
+(``make handoff-lp``).
 
 The metal-only set holds only the top: its partition is the kit-update ECO's, whose
 views are those in ``build/handoff/eco/rrf_engine``, and it is read with the updated
@@ -68,7 +78,9 @@ slack in the release run (``make signoff SIGNOFF_FLAGS=--release`` in a clean cl
 commit ``d78f136``, the source of every figure below) is +0.502 ns of setup at
 the slow corner and +0.069 ns of hold at the fast one for the frozen top, +0.347 and
 +0.081 ns for the frozen partition, +0.437 and +0.086 ns for the ECO's top and
-+0.097 and +0.068 ns for the ECO's partition. The hand-off's SPEF of
++0.097 and +0.068 ns for the ECO's partition. In the release 1.3 run (commit
+``64eaf06``) the derivative's top gives +0.176 and +0.050 ns and its partition +0.265
+and +0.048 ns. The hand-off's SPEF of
 every level and corner, written by ``make handoff`` in the same clone after the run,
 equals sign-off's own file apart from the date line, and the ECO's GDS is the filled
 one that sign-off checked.

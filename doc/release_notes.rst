@@ -4,9 +4,33 @@ Release notes
 Release 1.3
 -----------
 
+Release 1.3 is commit ``64eaf06``. It adds a low-power derivative of revision 2,
+``rrf_engine_lp`` placed four times under ``rrf_top_lp``, with the enable registers'
+clocks gated, as a drop-in for release 1.2. One ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of the commit, with an empty build
+folder, rebuilt every level to GDS and gave SIGNOFF PASS at all seven levels with
+every own check passing (runs/release_signoff.rst). The frozen design and the
+kit-update ECO rebuild as released.
+
 Changes
 ~~~~~~~
 
+- Low-power derivative: synthesized afresh on the updated kit with 287 inferred
+  ``sg13g2_slgcp_1`` gates in the partition and 317 at the top, at most eight
+  registers behind each, and laid out with release 1.2's pins, outline and macro
+  places. Workload power 32.2 mW a partition and 155.4 mW for the block, against
+  45.4 and 217.2 mW for the kit-update ECO and aims of 36.0 and 173.7 mW; the
+  gating estimate before layout gave 33.2 and 151.1 mW (runs/low_power.rst).
+  Sign-off setup and hold +0.265 and +0.048 ns for the partition, +0.176 and
+  +0.050 ns for the top; flat +0.181 and +0.039 ns, +0.046 and +0.032 ns with the
+  fill grounded. Every inferred gate's test enable is on ``scan_en``, the scan flush
+  passes at both levels, and the clock gating checks form a path group of their own
+  with no negative slack at any corner.
+- SRAM clock leads of the derivative are aimed and tuned against the mean clock of
+  each SRAM's own pin registers, the flat check's reference: 0.748 to 0.788 ns over
+  all 26 SRAMs.
+- CI builds the derivative's chain beside the frozen one and runs its routed subsets
+  and own checks.
 - The GDS of ``rrf_top_metal_eco`` changes by its fill alone. Release 1.2 filled the
   patched top again from nothing, which moved fill tiles across the die. The level
   now keeps release 1.1's fill and removes only the 571 tiles that the new wiring

@@ -165,7 +165,9 @@ Measured
 Sign-off's workload power of the derivative is compared here with that of the
 kit-update ECO levels (release 1.2 run), at the typical corner and on the same bench
 and workload. The derivative's figures come from the full sign-off runs of
-``rrf_engine_lp`` and ``rrf_top_lp`` in the development run. The top's run counts each
+``rrf_engine_lp`` and ``rrf_top_lp`` in the release 1.3 run (``make signoff
+SIGNOFF_FLAGS=--release`` of a clean clone of commit ``64eaf06``), whose layouts are
+byte for byte those of the development run that the record was first written from. The top's run counts each
 partition with the 32.15 mW of the partition's own run, which gives the block's
 figure. ``make low-power-record`` writes the summary, which is committed as
 ``runs/low_power_measured.txt`` and names each run with the hash of its layout. The
@@ -369,10 +371,10 @@ difference, and neither has been tried:
 Unchecked
 ~~~~~~~~~
 
-- Both derivative runs end in FAIL, though their power checks pass. The
-  partition's run fails only because the sign-off record has no row for it, and the
-  top's run fails only because its levels check reads that partition verdict. The
-  power figures do not depend on either.
+- The development runs that first wrote the record ended in FAIL, the partition's
+  for want of a row in the sign-off record and the top's because its levels check
+  read that verdict; both runs of the release gave SIGNOFF PASS with the same power
+  figures, and the record now names them.
 - Sign-off's activity comes from a run without cell delays, so glitch power is left
   out at both levels, as in the released figures.
 - The reason that the configuration path was left ungated is taken from the

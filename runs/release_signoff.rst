@@ -1,6 +1,83 @@
 Release sign-off
 ================
 
+Release 1.3
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4`` was run in a clean clone of
+commit ``64eaf06`` with an empty build folder, on 15 cores. It rebuilt the frozen
+design, the kit-update ECO, the metal-only ECO of the top and the low-power
+derivative from the RTL to GDS, ran ``signoff run --release`` at all seven levels and
+every own check, and ended in 56 minutes 7 seconds with::
+
+   make signoff: every step passed
+
+The frozen and kit-update levels came out as in release 1.2, and the derivative's
+DEF and netlists are byte for byte those of the development build from which the
+sign-off record (runs/signoff.csv) was written. The metal-only level's DEF is release
+1.2's; its GDS changes by the local refill alone (runs/metal_eco.rst).
+
+A first release run, of ``f50c6cc``, passed every step but the derivative top's
+sign-off: the step runner started it before the metal-only ECO's DEF, which its
+frozen check starts from, had been built, and ``frozen`` failed on the missing file.
+Each derivative level's sign-off now waits for its released start (``64eaf06``). CI
+passed on a clean clone of ``14a8c13`` in 2,808 s with that first release run beside
+it.
+
+Verdicts
+~~~~~~~~
+
+::
+
+   SIGNOFF PASS rrf_engine: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS rrf_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS rrf_engine_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS rrf_top_eco: 31 passed; not applicable: lock, rebuilt, faults
+   SIGNOFF PASS rrf_top_metal_eco: 31 passed; not applicable: lock, rebuilt, faults
+   SIGNOFF PASS rrf_engine_lp: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS rrf_top_lp: 31 passed; not applicable: lock, rebuilt, faults
+
+Both derivative levels passed ``frozen`` against release 1.2's final DEFs with ports,
+pins, pin order and outline kept, ``goals`` with their power aims, and ``drc`` with
+the kit's density rules on the filled GDS. ``equiv`` and ``rtl`` proved the inferred
+gates as enables.
+
+Steps
+~~~~~
+
+==========================  ========  ==========================  ========
+step                        time      step                        time
+==========================  ========  ==========================  ========
+layout-lp-engine            211 s     layout-engine               211 s
+layout-lp-top               175 s     layout-top                  345 s
+lp-fill-engine              125 s     eco-engine                  180 s
+lp-fill-top                 461 s     eco-top                     311 s
+signoff-engine-lp           802 s     metal-eco                   365 s
+signoff-top-lp              1,217 s   signoff-top-eco             1,312 s
+``check-*-lp`` and cases    235 s     signoff-top-metal-eco       1,312 s
+check-fill-timing-lp        60 s      signoff-engine-eco          776 s
+low-power-record            85 s      signoff-top                 857 s
+==========================  ========  ==========================  ========
+
+Low-power derivative
+~~~~~~~~~~~~~~~~~~~~
+
+==================================  =============================================
+figure                              value
+==================================  =============================================
+workload power                      32.154 mW (partition), 155.383 mW (block)
+sign-off setup and hold             partition +0.265 and +0.048 ns, top +0.176
+                                    and +0.050 ns
+flat setup and hold                 +0.181 ns, +0.039 ns
+flat with the fill, grounded        +0.046 ns, +0.032 ns
+clock gating, worst of both levels  setup +0.773 ns (slow), hold +0.134 ns (fast)
+insertion, skew                     2.752 ns (1.722 ns in a partition), 0.265 ns
+SRAM clock leads                    0.748 to 0.788 ns (0.762 to 0.798 ns with fill)
+hold cells                          0.490% of the block (top alone 1.929%)
+IR drop                             0.152% (partition), 0.133% (top)
+inferred gates                      287 (partition), 317 (top); 23 and 14 clones
+==================================  =============================================
+
 Release 1.2
 -----------
 
