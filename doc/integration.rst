@@ -30,7 +30,9 @@ partition ``rrf_engine_lp`` those of ``rrf_engine_eco``, so a chip built on rele
 1.2 takes it without a change of its own floorplan or wiring. Inside, every layer
 differs, since it was laid out afresh with clock gates. Its workload power is
 155.4 mW against 217.2 mW, and it is read with the updated kit like the ECO set
-(``make handoff-lp``).
+(``make handoff-lp``). In the release 1.3 clone, ``make handoff-lp`` after the
+release run wrote both levels' views; each SPEF equals sign-off's own file apart from
+the date line, and the top's GDS is the filled one that sign-off checked.
 
 The metal-only set holds only the top: its partition is the kit-update ECO's, whose
 views are those in ``build/handoff/eco/rrf_engine``, and it is read with the updated
