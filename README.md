@@ -113,8 +113,9 @@ spare cells on them and runs the routed sign-off subset at all four levels and t
 own checks, the metal-only stage, its case and its routed subset with `frozen`, and
 the derivative's chain, partition then top, beside the frozen chain on six threads of
 its own, with its routed subsets, `frozen` and its own checks; it does not fill. CI
-passed in 2,808 s (47 minutes) on a clean clone of `14a8c13`, with a release run
-beside it.
+passed in 1,571 s (26 minutes) on a clean clone of `f8d2bea` (release 1.3's record
+after `64eaf06`, docs only) with nothing beside it, and in 2,808 s on `14a8c13` with
+a release run beside it.
 
 Open or not checked:
 
