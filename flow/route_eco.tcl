@@ -154,6 +154,48 @@ proc overloaded_drivers {} {
     return $pins
 }
 
+# inputs that drive a net over its transition limit: a port has no cell to resize, so
+# a buffer one size above the ECO's goes beside the pin and drives the long wire
+proc overloaded_ports {} {
+    global build
+    set handle [open $build/parasitics/slow_slew.rpt]
+    set text [read $handle]
+    close $handle
+    set ports {}
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $text] {
+        set object [get_pins -quiet $name]
+        if {![llength $object]} {
+            set object [get_ports $name]
+        }
+        foreach port [get_ports -quiet -of_objects [get_nets -of_objects $object]] {
+            if {[get_property $port direction] eq "input" && [get_full_name $port] ni $ports} {
+                lappend ports [get_full_name $port]
+            }
+        }
+    }
+    return $ports
+}
+
+# a buffer beside each such input's pin; returns the nets whose pins change
+proc buffer_ports {ports} {
+    global block dbu eco_buffer
+    set nets {}
+    foreach name $ports {
+        set cell [stronger [lindex [get_lib_cells $eco_buffer] 0]]
+        set box [[$block findBTerm $name] getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        set net [get_nets -of_objects [get_ports $name]]
+        set buffer [insert_buffer -buffer_cell $cell -net $net -location $location \
+            -buffer_name eco_buffer -net_name eco_net]
+        puts "timing eco: [get_full_name $buffer] ($cell) after port $name"
+        foreach buffer_pin [get_pins -of_objects $buffer] {
+            lappend nets [get_full_name [get_nets -of_objects $buffer_pin]]
+        }
+    }
+    return [lsort -unique $nets]
+}
+
 # rounds of edits on late paths and on nets over their transition limit, each placed,
 # routed and extracted again, until they keep the margin on sign-off's parasitics
 set summary [open $reports/timing_eco.rpt w]
@@ -161,9 +203,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     load_parasitics
     set late [late_drivers]
     set overloaded [overloaded_drivers]
+    set ports [overloaded_ports]
     puts $summary "round $round: setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns,\
         [llength $late] slow outputs on late paths, [llength $overloaded] drivers over a transition limit"
-    if {![llength $late] && ![llength $overloaded]} break
+    if {[llength $ports]} {
+        puts $summary "round $round: [llength $ports] inputs over a transition limit: $ports"
+    }
+    if {![llength $late] && ![llength $overloaded] && ![llength $ports]} break
 
     remove_fillers
     global_route -start_incremental
@@ -174,7 +220,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         }
     }
     set resized {}
-    set nets [mend [concat $late $overloaded]]
+    set nets [lsort -unique [concat [mend [concat $late $overloaded]] [buffer_ports $ports]]]
     puts $summary "round $round: [llength $resized] cells resized, [llength $nets] nets changed"
 
     # only the new and resized cells move
