@@ -283,10 +283,66 @@ rows laid out for each free patch (estimated on a 1-in-20  about       about
 sample)                                                   33.4%       35.7%
 ========================================================  ==========  ==========
 
+Two further attempts changed the layout itself, each laid out from the stage that it
+changes to the fill in a scratch build, with the released fill method:
+
+========================================================  ==========  ==========
+attempt                                                   Metal2      Metal3
+========================================================  ==========  ==========
+the die aim: the partition at 64.9% starting utilization  33.90%      36.78%
+(a 0.65 target; 1,448.64 x 810.81 um, a die of about
+5.75 mm² against the goal of 5.40), from the floorplan
+more of Metal2 and Metal3 for routing (global route       31.08%      34.40%
+adjustments 0.35 and 0.30 in place of 0.65 and 0.50),
+from global placement, on the partition of ``f68c2c8``
+========================================================  ==========  ==========
+
+At 64.9% Metal2 still misses by 1.1 points, so the density rules would hold the
+partition near the mission's 62%, where the low-power partition reached 37.30%, and the
+die near the released one. Routing capacity is not what keeps Metal2 light: with the
+global route offering 30 and 20 points more of their capacity, the drawn Metal2 stayed at
+16.74% (16.80% before) and the drawn Metal3 20.96% (21.12%), since the detailed router
+takes Metal2 for pin access and short vertical hops whatever the global route plans.
+
 No fill method reaches 35% on Metal2 at this utilization, and a smaller clock keep-out
 would give back the fill's load on the clock nets that runs/fill_timing.rst traced to
-the SRAM leads and flat hold. Both density rules stand in signoff/pending for the two
-compact levels with these figures.
+the SRAM leads and flat hold. After these attempts the die aim of 5.40 mm² and the
+kit's global density minimum of 35% on Metal2 are not met together by this flow. Both
+density rules stand in signoff/pending for the two compact levels with these figures,
+and release 1.4 goes on from the layout at 69.6%, which meets the die aim.
+
+Transition at the top's inputs
+------------------------------
+
+The development sign-off of the compact top on the layouts of ``047f4df`` failed one
+transition: ``rebuffer2090/A`` at 0.638 ns against 0.625 ns (slow corner). Its net runs
+from the ``scan_in[7]`` pin on the south edge (1,406.88, 0.36 um) up the channel to a
+buffer in the spine at (1,275.84, 831.60 um), about 960 um of wire driven by the input's
+driving cell. The route ECO mended a net over a transition limit only at a cell driver,
+by the next size or a buffer beside it, and a port has none. It now also puts a buffer
+one size above its own (``sg13g2_buf_8``) beside the pin of an input whose net breaks a
+limit (flow/route_eco.tcl). On the compact top the flow's slew report named
+``scan_in[7]`` and ``scan_in[5]``; after that round it names none, setup and hold stay
++0.353 and +0.050 ns in the flow, and sign-off's ``electrical`` check of the new layout
+(``--only electrical,timing`` on ``a09f79b``) found no pin over, the worst at 0.620 ns
+(``u_seed_buffer.u_sram.read_data[27]`` reset pin), with setup and hold +0.350 and
++0.048 ns. The released levels' route ECO reports are unchanged: run again with this
+script on copies of release 1.3's routed databases of ``rrf_engine``, ``rrf_top`` and
+both low-power levels, each gave a timing ECO report equal to the released one, with no
+input over a limit.
+
+SRAM Metal1 pin grid in the merged top
+--------------------------------------
+
+The same sign-off run reported 10,240 ``metal1_pin_Offgrid`` markers in the merged top.
+They are 512 in each of the 20 SRAMs inside the four partitions, at the kit SRAM's own
+Metal1 pin shapes: its layout has 512 pin edges off the 5 nm grid (x 1.471 um and
+414.569 um in the SRAM, for two). The top takes a partition's GDS as clean only after a
+sign-off run of the partition in which drc and lvs passed; the compact partition's run
+fails on its density rows, so the top checks the partition's GDS inside, the kit's SRAMs
+with it, where at every other place the kit's SRAMs are black boxes. Release 1.3's
+low-power top, whose partition passed, checked none of it. The row follows the
+partition's density rows in signoff/pending.
 
 Thread counts
 -------------
