@@ -117,8 +117,11 @@ picture: doc/layout.png doc/layout_lp.png
 
 # sign-off of every level: the frozen design, the kit-update ECO, the metal-only ECO
 # of the top, the low-power and the compact derivatives, each rebuilt to GDS, the
-# sign-off command at all nine levels, then the own checks on the routed layouts of each. A step starts once the steps that it needs have passed, a few at a time
-# (checks/signoff_steps.sh); a step that is open, with all its misses in
+# sign-off command at all nine levels, then the own checks on the routed layouts of
+# each. A step starts once the steps that it needs have passed, a few at a time
+# (checks/signoff_steps.sh); the compact top's sign-off needs only that its partition's
+# has ended, so that it still runs while the partition's is open or fails (its levels
+# check then fails); a step that is open, with all its misses in
 # signoff/pending, counts as not passed, and the target fails at the end if any step
 # did not pass. The steps' tool runs wait for their threads in the machine's pool,
 # which bounds the threads running at once.
@@ -187,7 +190,7 @@ SIGNOFF_STEPS := \
 	compact-fill-engine:layout-compact-top:compact-fill-engine \
 	compact-fill-top:compact-fill-engine:compact-fill-top \
 	signoff-engine-compact:compact-fill-engine,layout-lp-engine:signoff-engine-compact \
-	signoff-top-compact:compact-fill-top,signoff-engine-compact,layout-lp-top:signoff-top-compact \
+	signoff-top-compact:compact-fill-top,signoff-engine-compact~,layout-lp-top:signoff-top-compact \
 	check-parasitics-compact:layout-compact-top:check-parasitics-compact \
 	$(foreach check,$(SIGNOFF_COMPACT_CHECKS),$(check)-compact:check-parasitics-compact:$(check)-compact) \
 	check-fill-timing-compact:compact-fill-top,check-parasitics-compact:check-fill-timing-compact \

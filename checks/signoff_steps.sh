@@ -2,6 +2,8 @@
 # usage: signoff_steps.sh FOLDER STEP... where STEP is name:needs:target, needs a comma list
 # Each step is a make target, started once every step that it needs has passed and
 # fewer than SIGNOFF_JOBS steps run. A step whose needs failed is not run and fails.
+# A need written NAME~ asks only that NAME has ended, whatever its result: a top's
+# sign-off then still runs, and reports its own items, when its partition's does not pass.
 # A step that passes with an open item counts as open, so not as passed.
 set -u
 
@@ -52,9 +54,14 @@ while :; do
         ready=1
         missing=""
         for need in ${needs[$name]}; do
+            ended=0
+            if [ "${need%\~}" != "$need" ]; then
+                need=${need%\~}
+                ended=1
+            fi
             case ${state[$need]:-unknown} in
                 PASS) ;;
-                FAIL|OPEN) missing="$missing $need" ;;
+                FAIL|OPEN) [ $ended = 1 ] || missing="$missing $need" ;;
                 unknown) echo "step $name needs unknown step $need"; missing="$missing $need" ;;
                 *) ready=0 ;;
             esac
