@@ -1,6 +1,91 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is commit ``a09f79b``. It adds a compact derivative of revision 2,
+``rrf_engine_compact`` placed four times under ``rrf_top_compact``, with the
+low-power derivative's gating on a die of 2,844.96 x 1,897.56 um (5.398 mm²), 11.2%
+under the released 6.080 mm². One ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean clone of the commit, with an empty build folder, rebuilt all nine levels to GDS
+and gave SIGNOFF PASS at the seven released levels, whose DEFs and netlists are
+release 1.3's byte for byte, with every own check passing (runs/release_signoff.rst).
+**The compact levels are not signed off**: the kit's global Metal2 and Metal3 density
+minimum of 35% is not met after fill at either level, and after four attempts, the die
+aim included, the die goal of 5.40 mm² and that rule are not met together by this
+flow (runs/area_recovery.rst, Density). Both levels end SIGNOFF FAIL under
+``--release``, and every failed item stands in signoff/pending.
+
+Changes
+~~~~~~~
+
+- Compact derivative: the area estimate from the low-power derivative's layouts
+  (runs/area_estimate.txt) sets the partition's starting utilization at 69.6%, above
+  the mission's 62% that the released levels keep, and the floorplan derives the
+  outline from it (partition 1,402.56 x 779.94 um, channels 39.84 um, spine
+  337.68 um). Pins keep their side, layer and order and move with their edges
+  (doc/integration.rst).
+- Synthesis leaves out the six enable groups at the top whose estimated saving is
+  negative, and one that shares a register with them (runs/gating_losing.txt).
+- The accumulator banks get a 160 um channel and an 80 um routing corridor between
+  their columns, which took the partition's global route from 95 gcell edges over
+  capacity to 3.
+- Hold: the cause of the low-power top's 1.929% of hold cells, read on its paths, was
+  the repair after global routing padding boundary paths whose clocks part at the
+  root, after a trunk balanced to a register mean that the gated registers pull late.
+  The compact top's trunk balances the partition's port registers, and that repair
+  keeps no margin: hold cells are 0.688% of the top and 0.207% of the block.
+- SRAM clock leads are aimed at 0.73 ns, the middle of the window less the layout
+  tool's short reading: 0.712 to 0.738 ns, 0.717 to 0.755 ns with the fill.
+- TopMetal2 straps of the compact top are offset so that they fall on the same places
+  over all four partitions, the mirrored north row included.
+- The route ECO buffers an input whose net breaks a transition limit beside its pin
+  (the compact top's ``scan_in[7]`` and ``scan_in[5]``); the released levels' ECO
+  rounds are unchanged.
+- Each layout runs at one pinned thread count in CI and ``make signoff`` alike, eight
+  for the released levels and seven for the compact ones, and every tool run waits for
+  its threads in a pool of the machine's cores (flow/cores.sh).
+- ``make handoff-compact`` writes the compact set.
+
+Signed off
+~~~~~~~~~~
+
+=======================  ========================================  ================================
+level                    contents                                  verdict
+=======================  ========================================  ================================
+``rrf_engine``           the fitting-engine partition              SIGNOFF PASS, release run
+``rrf_top``              the top with four partitions              SIGNOFF PASS, release run
+``rrf_engine_eco``       the partition on the updated kit,         SIGNOFF PASS, release run,
+                         with spares and fill                      density included
+``rrf_top_eco``          the top on the updated kit, with          SIGNOFF PASS, release run,
+                         spares, fill and the ECO partition        density included
+``rrf_top_metal_eco``    revision 2: the top of ``rrf_top_eco``    SIGNOFF PASS, release run,
+                         with the metal-only patch                 density included
+``rrf_engine_lp``        the low-power partition, with spares      SIGNOFF PASS, release run,
+                         and fill                                  density included
+``rrf_top_lp``           revision 2 with gated clocks, with        SIGNOFF PASS, release run,
+                         spares, fill and the low-power partition  density included
+``rrf_engine_compact``   the compact partition, with spares and    SIGNOFF FAIL, release run: drc
+                         fill                                      (Metal2 and Metal3 density)
+``rrf_top_compact``      revision 2 with gated clocks on the       SIGNOFF FAIL, run after the
+                         compact die, with spares and fill         release run: drc (density, SRAM
+                                                                   pin grid), lvs and levels
+                                                                   follow the partition
+=======================  ========================================  ================================
+
+Not signed off or not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The compact partition's global Metal2 and Metal3 density after fill: 30.90% and
+  34.17% against 35% (31.63% and 34.37% at the top). Best figures: 33.90% and 36.78%
+  with the partition at 64.9% (a die of about 5.75 mm², over the goal), 32.57% and
+  35.43% with the fill's clock keep-out halved, which the fill's clock load rules out.
+- At the compact top, the LVS of the partition, the levels check and 10,240 Metal1
+  pin markers inside the kit's SRAMs follow the partition's failing sign-off
+  (runs/area_recovery.rst).
+- The other open items are listed in doc/results.rst (Open items).
+
 Release 1.3
 -----------
 

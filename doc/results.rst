@@ -11,8 +11,8 @@ frozen design               ``rrf_engine``, ``rrf_top``               1         
 kit-update ECO              ``rrf_engine_eco``, ``rrf_top_eco``       1         1.0
 metal-only ECO of the top   ``rrf_top_metal_eco``                     2         1.2
 low-power derivative        ``rrf_engine_lp``, ``rrf_top_lp``         2         1.3
-compact derivative          ``rrf_engine_compact``,                   2         not yet
-                            ``rrf_top_compact``
+compact derivative          ``rrf_engine_compact``,                   2         1.4, not
+                            ``rrf_top_compact``                                 signed off
 ==========================  ========================================  ========  =======
 
 The kit-update ECO gained its spare cells and fill in release 1.1. What each release
@@ -21,18 +21,18 @@ changed is in doc/release_notes.rst.
 Status
 ------
 
-Release 1.3 is commit ``64eaf06``. One ``make signoff SIGNOFF_FLAGS=--release`` from a
-clean clone of that commit, with an empty build folder, rebuilt every level to GDS
-and gave SIGNOFF PASS at all seven levels (``rrf_engine``, ``rrf_top``,
+Release 1.4 is commit ``a09f79b``. One ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean clone of that commit, with an empty build folder, rebuilt all nine levels to GDS
+and gave SIGNOFF PASS at the seven released levels (``rrf_engine``, ``rrf_top``,
 ``rrf_engine_eco``, ``rrf_top_eco``, ``rrf_top_metal_eco``, ``rrf_engine_lp``,
 ``rrf_top_lp``, each a full ``signoff run --release``, the ECO and derivative levels
-with the kit's density rules), with every own check passing (runs/release_signoff.rst).
-Release 1.3 adds the low-power derivative. Its workload power is 32.2 mW a partition
-and 155.4 mW for the block, against 45.4 and 217.2 mW for the kit-update ECO and aims
-of 36.0 and 173.7 mW (runs/low_power.rst). The metal-only level's GDS now keeps
-release 1.1's fill where the new wiring allows it (runs/metal_eco.rst). Release 1.2
-is commit ``694bd80``, release 1.1 commit ``d78f136`` and release 1.0 commit
-``fd05485``.
+with the kit's density rules), whose DEFs and netlists are release 1.3's byte for byte,
+with every own check passing (runs/release_signoff.rst). The compact levels end
+SIGNOFF FAIL under ``--release``, each failed item in signoff/pending. Release 1.3 is
+commit ``64eaf06`` and added the low-power derivative: 32.2 mW a partition and 155.4 mW
+for the block, against 45.4 and 217.2 mW for the kit-update ECO and aims of 36.0 and
+173.7 mW (runs/low_power.rst). Release 1.2 is commit ``694bd80``, release 1.1 commit
+``d78f136`` and release 1.0 commit ``fd05485``.
 
 The ECO starts from the databases that ``make`` rebuilds from the release commit,
 which are those of release 1.0 (runs/release_signoff.rst). The RTL is frozen at
@@ -44,20 +44,21 @@ The compact derivative carries revision 2 with the low-power gating on a die of
 2,844.96 x 1,897.56 um (5.398 mm², 1.50:1), its partition 1,402.56 x 779.94 um,
 starting at 69.6% of the partition's area and 64.1% of the top's own, above the
 mission's 62% that the released levels keep (runs/area_recovery.rst). It is not
-signed off. In development runs of sign-off on the layouts of ``047f4df`` the
-partition fails only the kit's global Metal2 and Metal3 density after fill (30.90% and
-34.17% against 35%); the top fails the same rules (31.63% and 34.37%), one transition
-(``rebuffer2090/A``, 0.638 ns against 0.625 ns, behind the long net from the
-``scan_in[7]`` pin), 10,240 Metal1 pin shapes of the partitions' SRAMs off the 5 nm
-grid in its merged GDS, and, following the partition, its LVS of the partition and its
-levels check. Each stands in signoff/pending. The frozen checks of both levels pass
-against release 1.3's low-power layouts, run alone. Workload power is 32.7 mW a
-partition and 158.2 mW for the block, static IR drop 0.100% and 0.149%. The own checks pass at both levels on the same
-layouts: flat timing +0.245 / +0.018 ns, +0.143 / +0.003 ns with the fill grounded, SRAM
-leads 0.712 to 0.738 ns (0.717 to 0.755 ns with the fill), hold cells 0.207% of the
-block, clock gating +0.796 / +0.144 ns.
+signed off. In the release run the partition fails only the kit's global Metal2 and
+Metal3 density after fill (30.90% and 34.17% against 35%); the top fails the same rules (31.63% and 34.37%) and, following
+the partition, its LVS of the partition, its levels check and 10,240 Metal1 pin
+markers inside the kit's SRAMs, which it checks while the partition's own run fails;
+its transition, timing and goals pass (setup and hold +0.350 and +0.048 ns). Each
+stands in signoff/pending. Four attempts on the density, the die aim at 64.9%
+included, left Metal2 at 33.90% at best (runs/area_recovery.rst, Density). The
+frozen checks of both levels pass against release 1.3's low-power layouts. Workload
+power is 32.7 mW a partition and 158.2 mW for the block. The own checks
+pass at both levels in the release run: flat timing +0.244 / +0.018 ns, +0.142 /
++0.003 ns with the fill grounded, SRAM leads 0.712 to 0.738 ns (0.717 to 0.755 ns with
+the fill), hold cells 0.207% of the block, clock gating +0.795 / +0.144 ns.
 
-CI passed in 1,571 s (26 minutes) on a clean clone of ``f8d2bea`` (release 1.3's
+CI, with the three chains, passed in 2,812 s on a clean clone of ``f68c2c8``, on its
+own. In release 1.3 CI passed in 1,571 s (26 minutes) on a clean clone of ``f8d2bea`` (release 1.3's
 record after ``64eaf06``, docs only) with nothing beside it, and in 2,808 s on
 ``14a8c13`` with a release run beside it.
 
@@ -316,8 +317,21 @@ routed subsets, ``frozen`` and its own checks. CI does not fill.
 Open items
 ----------
 
-None of the items below is a missed target, and ``signoff/pending`` is empty.
+The compact derivative's items are missed targets, each in ``signoff/pending``; none
+of the others is.
 
+- The compact levels' global Metal2 and Metal3 density after fill is under the kit's
+  35%: 30.90% and 34.17% in the partition, 31.63% and 34.37% at the top. Four attempts
+  (the fill's densest plan, a halved clock keep-out, the die aim at 64.9% utilization,
+  more of Metal2 and Metal3 for routing) left Metal2 at 33.90% at best, on a die over
+  the goal (runs/area_recovery.rst, Density).
+- At the compact top, the LVS of the partition, the levels check and 10,240 Metal1
+  pin markers inside the kit's SRAMs follow the partition's failing sign-off: the top
+  checks a partition's GDS inside until the partition's own run passes.
+- The compact top's global route keeps 22 gcell edges over capacity at the channel
+  mouths, as release 1.3's top did; the detailed router clears them. The compact
+  partition's detailed route started with 3 edges one track over, beside the bank
+  corridor.
 - The derivative's top gates 2,251 of its registers. Synthesis left 894 more ungated
   as late or untimed, among them the configuration registers, whose enable decodes a
   write flag and an address held in the APB clock domain (about 7.5 mW by the power

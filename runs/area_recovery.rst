@@ -271,31 +271,42 @@ in lanes wide enough for a 1.84 um tile, and the kit's filler rules allow no til
 5 um, so the densest plan adds 14.1 points to the drawn 16.8%. Trials on the
 partition's layout of attempt 7:
 
-========================================================  ==========  ==========
-trial                                                     Metal2      Metal3
-========================================================  ==========  ==========
-released fill, densest plan                               30.90%      34.17%
-clock keep-out halved (0.6 um same layer, 0.4 um above     32.57%      35.43%
-and below)
-a second pass of 1 to 5 um tiles in the leftovers          about       about
-(estimated on the free regions)                           31.6%       34.7%
-rows laid out for each free patch (estimated on a 1-in-20  about       about
-sample)                                                   33.4%       35.7%
-========================================================  ==========  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - trial
+     - Metal2
+     - Metal3
+   * - released fill, densest plan
+     - 30.90%
+     - 34.17%
+   * - clock keep-out halved (0.6 um same layer, 0.4 um above and below)
+     - 32.57%
+     - 35.43%
+   * - a second pass of 1 to 5 um tiles in the leftovers (estimated on the free regions)
+     - about 31.6%
+     - about 34.7%
+   * - rows laid out for each free patch (estimated on a 1-in-20 sample)
+     - about 33.4%
+     - about 35.7%
 
 Two further attempts changed the layout itself, each laid out from the stage that it
 changes to the fill in a scratch build, with the released fill method:
 
-========================================================  ==========  ==========
-attempt                                                   Metal2      Metal3
-========================================================  ==========  ==========
-the die aim: the partition at 64.9% starting utilization  33.90%      36.78%
-(a 0.65 target; 1,448.64 x 810.81 um, a die of about
-5.75 mm² against the goal of 5.40), from the floorplan
-more of Metal2 and Metal3 for routing (global route       31.08%      34.40%
-adjustments 0.35 and 0.30 in place of 0.65 and 0.50),
-from global placement, on the partition of ``f68c2c8``
-========================================================  ==========  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - attempt
+     - Metal2
+     - Metal3
+   * - the die aim: the partition at 64.9% starting utilization (a 0.65 target; 1,448.64 x 810.81 um, a die of about 5.75 mm² against the goal of 5.40), from the floorplan
+     - 33.90%
+     - 36.78%
+   * - more of Metal2 and Metal3 for routing (global route adjustments 0.35 and 0.30 in place of 0.65 and 0.50), from global placement, on the partition of ``f68c2c8``
+     - 31.08%
+     - 34.40%
 
 At 64.9% Metal2 still misses by 1.1 points, so the density rules would hold the
 partition near the mission's 62%, where the low-power partition reached 37.30%, and the

@@ -1,6 +1,103 @@
 Release sign-off
 ================
 
+Release 1.4
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4`` was run in a clean clone of
+commit ``a09f79b`` with an empty build folder and an empty home folder, on 15 cores. It
+rebuilt all nine levels from the RTL to GDS, ran ``signoff run --release`` at eight of
+them and every own check, and ended after 8,958 s (2 hours 29 minutes) with::
+
+   make signoff: not passed: signoff-engine-compact signoff-top-compact
+
+The seven released levels gave SIGNOFF PASS with the figures of release 1.3, and their
+DEFs, synthesis netlists and routed netlists are byte for byte those of the release
+1.3 run. The compact levels' DEFs and netlists equal those of the development build
+of ``a09f79b``. Every own check passed, the compact levels' included. The compact
+partition's sign-off failed on the two density rows of signoff/pending and nothing
+else; the step runner then does not start a step whose needs did not pass, so the
+compact top's sign-off was not run. It was run after the release run in the same clone,
+with the same command that the step gives (``make signoff-top-compact
+SIGNOFF_FLAGS=--release``), and took 2,852 s. Since ``4ed19d4`` the step runner
+starts the compact top's sign-off once the partition's has ended, whatever its result.
+
+A CI run of ``a09f79b`` on a clean clone ran beside the release run for its first 85
+minutes, on the same pool of cores, and was stopped once ``make test`` had passed, to
+leave the cores to the release run; it gives no CI time.
+
+Verdicts
+~~~~~~~~
+
+::
+
+   SIGNOFF PASS rrf_engine: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS rrf_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS rrf_engine_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS rrf_top_eco: 31 passed; not applicable: lock, rebuilt, faults
+   SIGNOFF PASS rrf_top_metal_eco: 31 passed; not applicable: lock, rebuilt, faults
+   SIGNOFF PASS rrf_engine_lp: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS rrf_top_lp: 31 passed; not applicable: lock, rebuilt, faults
+   SIGNOFF FAIL rrf_engine_compact (not signed off): 29 passed; failed: drc; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF FAIL rrf_top_compact (not signed off): 28 passed; failed: drc, lvs, levels; not applicable: lock, rebuilt, faults
+
+The compact partition's ``drc`` failed on ``rule/M2.j`` and ``rule/M3.j``, each
+marked open by its pending row; under ``--release`` nothing may be open, so the level
+fails. Its ``frozen`` check passed against release 1.3's low-power partition with
+ports and pin order kept, ``goals`` with its power aim and die area, and ``record``
+within 2% of runs/signoff.csv. The compact top's ``drc`` failed on ``rule/M2.j``,
+``rule/M3.j`` and ``rule/metal1_pin_Offgrid``, its ``lvs`` on ``inside/rrf_engine``
+(nothing shows the partition clean while its own run fails) and its ``levels`` check
+on the partition's FAIL, each marked open by its pending row. Every other check
+passed: ``electrical`` with no pin over a transition limit, ``frozen`` against release
+1.3's low-power top, ``goals`` (158.2 mW against 173.7 mW, 5,398,482 um² against
+5,400,000 um²) and ``record``.
+
+Steps
+~~~~~
+
+================================  ==========  ========================  ========
+step                              time        step                      time
+================================  ==========  ========================  ========
+layout-compact-engine             635 s       layout-engine             1,306 s
+layout-compact-top                1,312 s     layout-top                1,657 s
+compact-fill-engine               151 s       layout-lp-engine          1,977 s
+compact-fill-top                  325 s       layout-lp-top             2,809 s
+signoff-engine-compact            1,566 s     signoff-engine            1,537 s
+signoff-top-compact (after)       2,852 s     signoff-top               1,582 s
+check-equivalence-compact-case    366 s       signoff-top-eco           1,807 s
+check-floorplan-compact           60 s        signoff-top-metal-eco     1,707 s
+check-fill-timing-compact         60 s        signoff-engine-lp         1,712 s
+other ``check-*-compact``         10 to 30 s  signoff-top-lp            1,776 s
+================================  ==========  ========================  ========
+
+The layouts ran slower than in release 1.3's run (56 minutes in all), since the three
+chains and the CI run shared the pool of cores.
+
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+==================================  =============================================
+figure                              value
+==================================  =============================================
+die                                 2,844.96 x 1,897.56 um, 5.398 mm² (goal 5.40)
+partition                           1,402.56 x 779.94 um, 69.6% at the start,
+                                    72.6% after placement, 75.0% final
+workload power                      32.746 mW (partition), 158.159 mW (block)
+sign-off setup and hold             partition +0.427 and +0.047 ns, top
+                                    +0.350 and +0.048 ns
+flat setup and hold                 +0.244 ns, +0.018 ns
+flat with the fill, grounded        +0.142 ns, +0.003 ns
+clock gating, worst of both levels  setup +0.795 ns (slow), hold +0.144 ns (fast)
+insertion, skew                     3.027 ns (1.776 ns in a partition), 0.366 ns;
+                                    3.119 ns, 1.807 ns and 0.430 ns with the fill
+SRAM clock leads                    0.712 to 0.738 ns (0.717 to 0.755 ns with fill)
+hold cells                          0.207% of the block (partition 0.116%, top
+                                    0.688%)
+spares                              1.53% (partition), 1.52% (top) of cell area
+thinnest density after fill         Metal2 30.90% (partition), 31.63% (top)
+==================================  =============================================
+
 Release 1.3
 -----------
 

@@ -19,65 +19,63 @@ the released one; it starts above the mission's 62% utilization, at 69.6% in the
 
 *`rrf_top`, frozen design, merged GDS from `make signoff` of commit `fd05485`, signal metals*
 
-**Status: release 1.3 at commit `64eaf06`.** One `make signoff SIGNOFF_FLAGS=--release` from a
-clean clone of that commit rebuilt every level to GDS and gave `SIGNOFF PASS` at all seven
-levels, with every own check passing (runs/release_signoff.rst). Releases 1.2, 1.1 and 1.0 are
-commits `694bd80`, `d78f136` and `fd05485`. CI, which now builds three chains on a pool of the
-machine's cores, passed in 3,824 s on a clean clone of `33ea767` with the compact levels'
-development sign-off runs beside it. The full results, open items and pictures are
-in doc/results.rst, each release's changes in doc/release_notes.rst.
-
-**The compact derivative is not signed off.** Its levels are built and checked on the layouts
-of commit `047f4df`, and every own check passes, but sign-off is open at both levels on the
-kit's global Metal2 and Metal3 density rules (30.9% and 34.2% in the partition against 35%),
-which no fill method reaches at this utilization (runs/area_recovery.rst), and the top also on
-one transition, the SRAM Metal1 pin grid in its merged GDS and, following the partition, its
-LVS and levels checks (signoff/pending). Release 1.4 waits for these.
+**Status: release 1.4 at commit `a09f79b`.** One `make signoff SIGNOFF_FLAGS=--release` from a
+clean clone of that commit rebuilt every level to GDS, gave `SIGNOFF PASS` at the seven released
+levels, whose DEFs and netlists are release 1.3's byte for byte, and ran every own check, each
+passing (runs/release_signoff.rst). **The compact derivative is not signed off:** both of its
+levels end `SIGNOFF FAIL` under `--release` (the top's run came after the release run, in the
+same clone, since the step runner did not start it behind the failing partition; it now does),
+and each failed item is in signoff/pending. The
+kit's global Metal2 and Metal3 density after fill stays under 35% (30.9% and 34.2% in the
+partition) after four attempts, the die aim at 64.9% utilization included (Metal2 33.9% on a
+die of about 5.75 mm²), so the aim of 5.40 mm² and the density rule are not met together in
+this flow (runs/area_recovery.rst, Density); the top's LVS and levels checks and the SRAM pin
+grid markers follow the partition. Releases 1.3, 1.2, 1.1 and 1.0 are commits `64eaf06`,
+`694bd80`, `d78f136` and `fd05485`. CI, which builds three chains on a pool of the machine's
+cores, passed in 2,812 s on `f68c2c8`. The full results, open items and pictures are in
+doc/results.rst, each release's changes in doc/release_notes.rst.
 
 ## Targets and measured results
 
-The figures of the first four sets are from the release 1.3 run above, where every target is
-met; those of the compact derivative are from development runs of sign-off and the own checks
-on the layouts of `047f4df`. Timing is setup (slow corner) / hold (fast corner) in ns, without
-the fill except in its own row.
+All figures are from the release 1.4 run above (the compact top's sign-off run after it, in the
+same clone). The first four sets' figures equal release 1.3's, and every target is met there;
+the compact derivative misses the density rule. Timing is setup (slow corner) / hold (fast
+corner) in ns, without the fill except in its own row.
 
 | target | limit | frozen design | kit-update ECO | metal-only ECO (rev. 2) | low-power derivative (rev. 2) | compact derivative (rev. 2, not signed off) |
 |---|---|---|---|---|---|---|
 | core clock, partition | 160 MHz | +0.347 / +0.081 | +0.097 / +0.068 | the ECO's partition | +0.265 / +0.048 | +0.427 / +0.047 |
-| core clock, top | 160 MHz | +0.502 / +0.069 | +0.437 / +0.086 (shift) | +0.331 / +0.086 (shift) | +0.176 / +0.050 | +0.351 / +0.048 |
-| flat timing, whole block | no negative slack | +0.371 / +0.056 | +0.097 / +0.024 | +0.097 / +0.024 | +0.181 / +0.039 | +0.245 / +0.018 |
-| flat timing, fill grounded | no negative slack | — | +0.027 / +0.015 | +0.027 / +0.015 | +0.046 / +0.032 | +0.143 / +0.003 |
-| transition on data nets | 0.625 ns | no pin over | no pin over | no pin over | no pin over | partition none over; top rebuffer2090/A 0.638 ns (open) |
+| core clock, top | 160 MHz | +0.502 / +0.069 | +0.437 / +0.086 (shift) | +0.331 / +0.086 (shift) | +0.176 / +0.050 | +0.350 / +0.048 |
+| flat timing, whole block | no negative slack | +0.371 / +0.056 | +0.097 / +0.024 | +0.097 / +0.024 | +0.181 / +0.039 | +0.244 / +0.018 |
+| flat timing, fill grounded | no negative slack | — | +0.027 / +0.015 | +0.027 / +0.015 | +0.046 / +0.032 | +0.142 / +0.003 |
+| transition on data nets | 0.625 ns | no pin over | no pin over | no pin over | no pin over | no pin over |
 | cycles a 40-hit event | at most 400 | 369 | same RTL | 369 | 369 | 369 |
 | die | 3:2, at most 7 mm² | 6.080 mm², 1.49:1 | unchanged | unchanged | unchanged | 5.398 mm², 1.50:1 (goal 5.40 mm²) |
 | starting utilization, partition / top | 62% | 61.7% / 61.5% | — | — | released outline, 65.6% / 67.6% after placement | 69.6% / 64.1% (its own), 72.6% / 68.8% after placement |
-| cells, partition / top | ceilings 53,000 / 44,000 | 29,541 / 17,126 | same netlist, swapped | the ECO's | 24,818 / 13,591 | 24,818 / 13,891 |
-| insertion delay, from the pin / in a partition | 5.1 / 3.0 ns | 2.755 / 1.526 ns | 2.900 / 1.624 ns | 2.901 / 1.624 ns | 2.752 / 1.722 ns | 3.119 / 1.807 ns |
-| register skew | 0.7 ns | 0.277 ns | 0.386 ns | 0.386 ns | 0.265 ns | 0.430 ns |
+| cells, partition / top | ceilings 53,000 / 44,000 | 29,541 / 17,126 | same netlist, swapped | the ECO's | 24,818 / 13,591 | 24,818 / 13,881 |
+| insertion delay, from the pin / in a partition | 5.1 / 3.0 ns | 2.755 / 1.526 ns | 2.900 / 1.624 ns | 2.901 / 1.624 ns | 2.752 / 1.722 ns | 3.027 / 1.776 ns (3.119 / 1.807 ns with the fill) |
+| register skew | 0.7 ns | 0.277 ns | 0.386 ns | 0.386 ns | 0.265 ns | 0.366 ns (0.430 ns with the fill) |
 | SRAM clock lead | 0.7 to 0.8 ns | 0.710 to 0.787 ns | 0.704 to 0.766 ns | the ECO's | 0.748 to 0.788 ns | 0.712 to 0.738 ns (0.717 to 0.755 ns with the fill) |
-| hold cells, block | under 2% of cell area | 0.134% | 0.220% | 0.220% | 0.490% | 0.207% (partition 0.116%, top 0.689%) |
+| hold cells, block | under 2% of cell area | 0.134% | 0.220% | 0.220% | 0.490% | 0.207% (partition 0.116%, top 0.688%) |
 | static IR drop, partition / top | 1% at each level | 0.111% / 0.196% | 0.163% / 0.202% | — / 0.202% | 0.152% / 0.133% | 0.100% / 0.149% |
-| DRC, LVS | clean | clean | clean, density included | clean, density included | clean, density included | open: Metal2 and Metal3 density at both levels, SRAM Metal1 pin grid in the merged top; LVS of the partition clean |
+| DRC, LVS | clean | clean | clean, density included | clean, density included | clean, density included | open: Metal2 and Metal3 density at both levels; at the top the SRAM Metal1 pin grid, the LVS of the partition and the levels check follow the partition |
 | thinnest density after fill | the kit's limits | no fill | Metal2 35.9% | Metal2 35.9% | Metal2 36.1% | Metal2 30.9%, under 35% (open) |
 | spare cells, partition / top | 1 to 2% of cell area | — | 1.51% / 1.54% | 22 of 512 used | 1.53% / 1.51% | 1.53% / 1.52% |
 | cells kept, partition / top | 90% | — | 99.85% / 99.92% | every cell | — | — |
 | banned instances | none | — | none | none | none | none |
 | masks changed | metal and via only | — | — | Metal1 to Metal5, Via1 to Via4 | — | — |
 | workload power, partition / block | 36.0 / 173.7 mW (derivative) | 44.3 / 212.1 mW | 45.4 / 217.2 mW | — / 217.2 mW | 32.2 / 155.4 mW | 32.7 / 158.2 mW |
-| clock gating checks | no negative slack | — | — | — | +0.773 / +0.134 | +0.796 / +0.144 |
+| clock gating checks | no negative slack | — | — | — | +0.773 / +0.134 | +0.795 / +0.144 |
 | coverage of the top, lines / branches | 90% | 99.6% / 98.9% | same RTL | 99.6% / 98.9% | 99.6% / 98.9% | 99.6% / 98.9% |
 | mutants of the top, all / control | 85% / 70% | 93.3% / 85.0% | same RTL | 93.3% / 85.0% | 93.3% / 85.0% | 93.3% / 85.0% |
 
 ## Open items
 
-- the compact derivative's Metal2 and Metal3 density after fill is under the kit's 35% at both levels, so release 1.4 waits
-- the merged compact top's GDS has 10,240 Metal1 pin shapes of the partitions' SRAMs off the 5 nm grid, which the partition's own GDS has not
-- CI with the three chains took 3,824 s with development sign-off runs beside it, over the 60-minute bound; alone it has not been timed
-- the compact top has one data pin 0.013 ns over the 0.625 ns transition limit, on a scan input's long net from its pin
+- the compact derivative's Metal2 and Metal3 density after fill is under the kit's 35% at both levels after four attempts, so its levels are not signed off
+- the compact top's LVS of the partition, its levels check and 10,240 SRAM Metal1 pin markers follow the partition's failing sign-off
 - the compact top's global route still has 22 gcell edges over capacity at the channel mouths, as release 1.3's top had; the router clears them
 - the compact partition's detailed route started with 3 gcell edges one track over capacity, beside the bank corridor
 - the low-power derivative's top keeps its 1.929% of hold cells; the cause and its fix are in the compact top (runs/area_recovery.rst)
-
 - the derivative's top leaves its configuration path ungated (about 7.5 mW) and loses 1.2 mW on busy slices
 - the low-power top's seed buffer SRAM lead is 0.798 ns with the fill
 - the gating report of each level alone covers the functional mode only
