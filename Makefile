@@ -113,7 +113,12 @@ doc/layout_lp.png: $(TOP_LP_GDS) flow/readme_picture.py
 	$(call threads,1) $${PYTHON_EXE:-python3} flow/readme_picture.py $(TOP_LP_GDS) $@ > build/readme_picture_lp.log 2>&1 \
 		|| { cat build/readme_picture_lp.log; exit 1; }
 
-picture: doc/layout.png doc/layout_lp.png
+# the compact derivative's top, from its filled GDS
+doc/layout_compact.png: $(TOP_COMPACT_GDS) flow/readme_picture.py
+	$(call threads,1) $${PYTHON_EXE:-python3} flow/readme_picture.py $(TOP_COMPACT_GDS) $@ > build/readme_picture_compact.log 2>&1 \
+		|| { cat build/readme_picture_compact.log; exit 1; }
+
+picture: doc/layout.png doc/layout_lp.png doc/layout_compact.png
 
 # sign-off of every level: the frozen design, the kit-update ECO, the metal-only ECO
 # of the top, the low-power and the compact derivatives, each rebuilt to GDS, the

@@ -258,7 +258,7 @@ at each level and corner (runs/flow_parasitics.rst).
 Layouts
 -------
 
-Both pictures show the signal metals of the top, drawn by ``make picture``.
+The pictures show the signal metals of the top, drawn by ``make picture``.
 
 .. figure:: layout.png
    :width: 450px
@@ -270,6 +270,12 @@ Both pictures show the signal metals of the top, drawn by ``make picture``.
 
    ``rrf_top_lp``, low-power derivative, filled GDS from ``make signoff`` of commit
    ``64eaf06``
+
+.. figure:: layout_compact.png
+   :width: 450px
+
+   ``rrf_top_compact``, compact derivative (not signed off), filled GDS from ``make
+   signoff`` of commit ``a09f79b``
 
 Work closed
 -----------
