@@ -45,6 +45,11 @@ pins moves with the channel or the spine beside it: the north and south pins by
 The chip's floorplan, its wiring to the block's pins and its power connection must be
 redone; the block's supply is again TopMetal2 straps over the whole outline, 4 um wide
 at a 50 um pitch, and its timing, constraints and budgets at the ports are unchanged.
+The compact set is not signed off: the kit's global Metal2 and Metal3 density after
+fill is under 35% at both levels (doc/results.rst). In the release 1.4 clone
+(``a09f79b``), ``make handoff-compact`` after the release run wrote both levels' views;
+each SPEF equals sign-off's own file apart from the date line, each GDS is the filled
+one that sign-off checked, and the pin places by edge equal the table below.
 
 =====  ====  ==========================  ==========================
 edge   pins  release 1.3, um             compact, um
