@@ -25,6 +25,9 @@ starts the compact top's sign-off once the partition's has ended, whatever its r
 A CI run of ``a09f79b`` on a clean clone ran beside the release run for its first 85
 minutes, on the same pool of cores, and was stopped once ``make test`` had passed, to
 leave the cores to the release run; it gives no CI time.
+CI then passed on a clean clone of ``3e05c4f`` (the same code, with the density
+record) in 3,606 s, with the compact top's sign-off above and ``make handoff-compact``
+beside it.
 
 Verdicts
 ~~~~~~~~

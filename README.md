@@ -25,14 +25,14 @@ levels, whose DEFs and netlists are release 1.3's byte for byte, and ran every o
 passing (runs/release_signoff.rst). **The compact derivative is not signed off:** both of its
 levels end `SIGNOFF FAIL` under `--release` (the top's run came after the release run, in the
 same clone, since the step runner did not start it behind the failing partition; it now does),
-and each failed item is in signoff/pending. The
-kit's global Metal2 and Metal3 density after fill stays under 35% (30.9% and 34.2% in the
+and each failed item is in signoff/pending. The kit's global Metal2 and Metal3 density after fill stays under 35% (30.9% and 34.2% in the
 partition) after four attempts, the die aim at 64.9% utilization included (Metal2 33.9% on a
 die of about 5.75 mm²), so the aim of 5.40 mm² and the density rule are not met together in
 this flow (runs/area_recovery.rst, Density); the top's LVS and levels checks and the SRAM pin
 grid markers follow the partition. Releases 1.3, 1.2, 1.1 and 1.0 are commits `64eaf06`,
 `694bd80`, `d78f136` and `fd05485`. CI, which builds three chains on a pool of the machine's
-cores, passed in 2,812 s on `f68c2c8`. The full results, open items and pictures are in
+cores, passed in 2,812 s on `f68c2c8` alone and in 3,606 s on `3e05c4f` (the release commit's
+code) with the compact top's release sign-off beside it. The full results, open items and pictures are in
 doc/results.rst, each release's changes in doc/release_notes.rst.
 
 ## Targets and measured results
