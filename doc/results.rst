@@ -58,7 +58,8 @@ pass at both levels in the release run: flat timing +0.244 / +0.018 ns, +0.142 /
 the fill), hold cells 0.207% of the block, clock gating +0.795 / +0.144 ns.
 
 CI, with the three chains, passed in 2,812 s on a clean clone of ``f68c2c8``, on its
-own, and in 3,606 s on ``3e05c4f`` with the compact top's release sign-off beside it. In release 1.3 CI passed in 1,571 s (26 minutes) on a clean clone of ``f8d2bea`` (release 1.3's
+own, in 3,606 s on ``3e05c4f`` with the compact top's release sign-off beside it, and
+alone in 2,974 s on ``a330367`` (release 1.4's records). In release 1.3 CI passed in 1,571 s (26 minutes) on a clean clone of ``f8d2bea`` (release 1.3's
 record after ``64eaf06``, docs only) with nothing beside it, and in 2,808 s on
 ``14a8c13`` with a release run beside it.
 

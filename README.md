@@ -31,8 +31,8 @@ die of about 5.75 mm²), so the aim of 5.40 mm² and the density rule are not me
 this flow (runs/area_recovery.rst, Density); the top's LVS and levels checks and the SRAM pin
 grid markers follow the partition. Releases 1.3, 1.2, 1.1 and 1.0 are commits `64eaf06`,
 `694bd80`, `d78f136` and `fd05485`. CI, which builds three chains on a pool of the machine's
-cores, passed in 2,812 s on `f68c2c8` alone and in 3,606 s on `3e05c4f` (the release commit's
-code) with the compact top's release sign-off beside it. The full results, open items and pictures are in
+cores, passed alone in 2,974 s on `a330367`, after the release record, and in 3,606 s on
+`3e05c4f` with the compact top's release sign-off beside it. The full results, open items and pictures are in
 doc/results.rst, each release's changes in doc/release_notes.rst.
 
 ## Targets and measured results
