@@ -226,7 +226,9 @@ pclk     40 MHz      APB clock, asynchronous to clk; 25 MHz in shift mode
 ``clk`` must reach the block's clock pin balanced with the readout and trigger
 neighbours, since they exchange data with the block unretimed. The chip's tree should
 take the block's clock pin as a sink whose registers lie the mean register arrival
-below it. ``pclk`` has no such relation to ``clk`` and needs only its own period.
+below it. ``pclk`` has no such relation to ``clk`` and needs only its own period. It
+may be stopped between APB accesses. The core does not need it, but the minimum reset
+lengths do.
 
 The figures below are from the flat timing check (``make check-flat-timing``) of the
 release run on the frozen layouts, with the partition's netlist in all four places

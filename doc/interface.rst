@@ -133,9 +133,9 @@ which its descriptor is stored until it is dispatched. While events and seeds ar
 both stored, ``seed_stored`` is 1 and ``event_waiting`` is 0, whatever the counts,
 because the two are paired as engines come free. Only at a stop, once every event
 that has a seed has been dispatched, do the bits give the sign of the difference of
-the two counts. At most 14 events wait in the top, since the descriptor queue takes
-an event only with three entries free, and the hit input then stalls
-(``s_hit_tready`` low).
+the two counts. At most 16 events wait in the top, the depth of the descriptor
+queue. The hit input stalls (``s_hit_tready`` low) once fewer than three entries are
+free, and the events already past that check fill them.
 
 The check at a stop:
 
@@ -319,10 +319,10 @@ address    name             type  reset     fields
 =========  ===============  ====  ========  ================================================
 0x000      ID               RO    see       52524601 (revision 1), 52524602 (revision 2)
 0x004      CONTROL          RW    0         bit 0 run
-0x008      STATUS           RO    0         bit 0 idle: no event stored, in an engine or waiting to leave;
+0x008      STATUS           RO    0         bit 0 idle: no event stored, in an engine or waiting to leave (Writes while busy);
                                             revision 2: bit 1 seed_stored, bit 2 event_waiting (Pairing check)
 0x00C      BRIDGE_STATUS    see   0         bit 0 core reset seen (W1C), bit 1 core in reset (RO)
-0x010      COUNTS           RO    0         bits 15:0 events stored, bits 31:16 results sent
+0x010      COUNTS           RO    0         bits 15:0 events stored, bits 31:16 results sent, counted at each result's last beat
 0x014      MIN_HITS         RW    4         bits 7:0
 0x040+8h   HYP_LOW[h]       RW    0         signed m² lower bound of hypothesis h, 0 to 3
 0x044+8h   HYP_HIGH[h]      RW    0         signed m² upper bound of hypothesis h
@@ -332,17 +332,17 @@ address    name             type  reset     fields
 
 Engine words (word address j on the engine's configuration port):
 
-========  ===============  ========  =========================================================
-word      name             reset     fields
-========  ===============  ========  =========================================================
-4r+s      PATTERN[r][s]    0         bits 5:0 dx, 13:8 dy (signed), 17:16 bin, 31 enable; r = 0 to 15, s = 0 to 3
-0x40      PATTERN_ROWS     0         bits 3:0 rows minus one
-0x41      BAND_CUT         0x18      bits 10:0, 1/16 pixel
-0x42      DET_FLOOR        0         bits 31:0
-0x43      WEIGHTS          0xFFF11   bits 3:0 W_IN, 7:4 W_OUT, 19:8 TIME_WINDOW
-0x44+b    RADIUS_INIT[b]   0         bits 10:0, 1/16 pixel, b = 0 to 3
-others                     0         read as zero, writes ignored
-========  ===============  ========  =========================================================
+========  ===============  ===================================  =========================================================
+word      name             reset                                fields
+========  ===============  ===================================  =========================================================
+4r+s      PATTERN[r][s]    0 (bits 0 and 8 read s[0] and s[1])  bits 5:0 dx, 13:8 dy (signed), 17:16 bin, 31 enable; r = 0 to 15, s = 0 to 3
+0x40      PATTERN_ROWS     0                                    bits 3:0 rows minus one
+0x41      BAND_CUT         0x18                                 bits 10:0, 1/16 pixel
+0x42      DET_FLOOR        0                                    bits 31:0
+0x43      WEIGHTS          0xFFF11                              bits 3:0 W_IN, 7:4 W_OUT, 19:8 TIME_WINDOW
+0x44+b    RADIUS_INIT[b]   0                                    bits 10:0, 1/16 pixel, b = 0 to 3
+others                     0                                    read as zero, writes ignored (and refused with PSLVERR while busy, as for every engine word)
+========  ===============  ===================================  =========================================================
 
 Unused bits read as zero. ``PATTERN`` bits 0 and 8 read back as the slot's parity
 bits, s[0] and s[1].
@@ -351,8 +351,9 @@ Writes while busy
 ~~~~~~~~~~~~~~~~~
 
 ``STATUS.idle`` is 0 while any engine clears its banks after ``rst_n`` and while
-any event is stored, in an engine or waiting to leave; it is 1 otherwise. Stored
-seeds that wait for their event do not count.
+any event is stored (from the first beat of its hit packet), in an engine or waiting
+to leave (until the last beat of its result is transferred); it is 1 otherwise. A
+discarded packet never counts, nor do stored seeds that wait for their event.
 
 ``CONTROL`` and ``BRIDGE_STATUS`` can be written at any time, and writes to the
 read-only registers are ignored without PSLVERR. Every other register is written only while ``CONTROL.run`` is 0 and ``STATUS.idle`` is 1; a write at any
@@ -363,12 +364,14 @@ APB transfers
 ~~~~~~~~~~~~~
 
 ``pready`` is low in the access phase until the access completes, and low while
-``presetn`` is asserted. ``BRIDGE_STATUS`` is held on the ``pclk`` side and completes
-in the first access cycle. Every other access is carried to the ``clk`` side and
-back, which takes a few ``pclk`` cycles. While the core is in reset (``BRIDGE_STATUS``
-bit 1), such an access completes in its first access cycle with PSLVERR, reads zero
-and changes nothing. A read of a write-only field or of an unmapped address returns
-zero with PSLVERR low.
+``presetn`` is asserted. The bridge leaves reset two ``pclk`` edges after
+``presetn`` rises. An access whose setup phase starts earlier takes wait states.
+``BRIDGE_STATUS`` is held on the ``pclk`` side and completes in the first access
+cycle. Every other access is carried to the ``clk`` side and back, which takes a few
+``pclk`` cycles. While the core is in reset (``BRIDGE_STATUS`` bit 1), such an
+access completes in its first access cycle with PSLVERR, reads zero and changes
+nothing. A read of a write-only field or of an unmapped address returns zero with
+PSLVERR low.
 
 Resets
 ------
@@ -379,13 +382,16 @@ Both resets assert asynchronously and are released synchronously inside the bloc
 every stored event, seed and result, and clears the accumulator banks. While it is
 asserted ``s_hit_tready``, ``s_seed_tready`` and ``m_result_tvalid`` are 0. After it
 is released each engine clears its four banks (256 cycles) before it raises
-``dispatch_ready``. The input streams accept and discard packets from the first
-cycle after release, since ``run`` is 0. ``BRIDGE_STATUS`` bit 0 is set on the
-``pclk`` side while the core is in reset and stays set until software writes 1 to
-it, so software can see that the registers must be programmed again. An APB access
-in progress when the core reset asserts completes with PSLVERR and has no effect
-after the reset; the bridge's request returns to idle while the core is in reset,
-so no access is repeated when it ends.
+``dispatch_ready``. The input streams accept and discard packets from the fourth
+``clk`` edge after ``rst_n`` rises, since ``run`` is 0. ``BRIDGE_STATUS`` bit 0 is
+set on the ``pclk`` side while the core is in reset and stays set until software
+writes 1 to it or ``presetn`` asserts, so software can see that the registers must
+be programmed again. An APB access in progress when the core reset asserts completes
+with PSLVERR and has no effect after the reset, unless it completes at the first or
+second ``pclk`` edge after the assertion. Such an access has already taken place on
+the ``clk`` side and completes normally, and the reset then clears its effect; the
+bridge's request returns to idle while the core is in reset, so no access is
+repeated when it ends.
 
 ``presetn`` alone resets only the APB bridge and its half of the configuration
 handshake. The ``clk`` side and the registers keep their values. An access that was

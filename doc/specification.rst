@@ -32,7 +32,9 @@ name       value        notes
 =========  ===========  ===========================================================
 clk        6.25 ns      core clock, four times the experiment's bunch clock
 pclk       25 ns        APB clock, asynchronous to clk; feeds only the APB bridge
-                        and its synchronizers
+                        and its synchronizers; may be stopped between APB
+                        accesses. The core does not need it, but the minimum
+                        reset lengths do.
 rst_n      active low   core reset, asynchronous assertion, released through
                         ``rrf_reset_synchronizer`` on clk
 presetn    active low   APB reset, asynchronous assertion, released through
@@ -205,10 +207,14 @@ case                   rows    engine   top (4 engines)
 =====================  ======  =======  ==============
 
 Full rate (at most 400 cycles a 40-hit event) is specified up to 12 pattern rows
-(48 entries). A 16-row pattern runs at about 460 cycles an event (DR-5). The refit of
-an event is 12 solves at about 150 cycles over the lanes' solvers, with a hit sweep
-a pass: about 700 cycles at three lanes, inside the 1,492-cycle window; at one lane
-the refit binds at about 460 cycles an event (DR-8).
+(48 entries), measured as the mean interval between results over a sustained run of
+40-hit events, with neither the sources nor the result stream stalling, and each
+event refitting four candidates in three passes. A 16-row pattern runs at about 460
+cycles an event (DR-5). The refit of an event is 12 solves at about 150 cycles over
+the lanes' solvers, with a hit sweep a pass: about 700 cycles at three lanes, inside
+the 1,492-cycle window; at one lane the refit of a 40-hit event takes about 1,400
+engine cycles, so events with few pattern rows are refit-bound at about 360 cycles an
+event (DR-8).
 
 Sizing
 ------

@@ -399,6 +399,10 @@ Known weaknesses
   same place in a group of four (one result from each engine), rounded to whole
   cycles. It shows neither the spread within a group nor that from one group to the
   next.
+- Case ``workload`` refits 384 of its 400 candidates in three passes; the other 16
+  are skipped at the determinant check. Its figure is therefore for a slightly
+  lighter refit than the load by which the specification's Throughput section
+  defines full rate (four candidates in three passes every event).
 - Of the unmapped addresses only 15 are sampled (the edges of each unused range and a
   few inside), not all of them.
 - The ``test=both_resets`` sweep interrupts a write only, never a read.
