@@ -308,6 +308,31 @@ changes to the fill in a scratch build, with the released fill method:
      - 31.08%
      - 34.40%
 
+A fifth attempt drew more Metal2 into the power grid, where the fill finds no lane,
+each from the grid stage to placement or global route in a scratch build from the
+compact partition of ``7bd9864`` (the chain of its CI run), with Metal3 straps 0.8 um
+wide midway between rails every 22.68 um beside the Metal2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Metal2 in the grid
+     - result
+   * - upright straps 0.8 um wide, VDD and VSS every 9.45 um, clear of the TopMetal1
+       pairs, with vias down to the rails
+     - detailed placement failed on 4,560 cells: the placer keeps cells whose pins the
+       straps would cover off those sites
+   * - the same straps without vias to the rails (joined through Metal3)
+     - detailed placement failed on 3,845 cells, for the same reason
+   * - Metal2 over every rail (0.44 um), joined by vias to the rails
+     - placed, but global route left 283 gcell edges over their adjusted capacity by
+       615 tracks (18 edges by 18 tracks without it) and setup at -1.34 ns
+       (+0.43 ns), since no upright Metal2 crosses a row boundary
+
+Upright straps take sites from the cells, and straps along the rails take the upright
+Metal2 that routing needs; no layout went on to fill.
+
 At 64.9% Metal2 still misses by 1.1 points, so the density rules would hold the
 partition near the mission's 62%, where the low-power partition reached 37.30%, and the
 die near the released one. Routing capacity is not what keeps Metal2 light: with the

@@ -26,8 +26,9 @@ passing (runs/release_signoff.rst). **The compact derivative is not signed off:*
 levels end `SIGNOFF FAIL` under `--release` (the top's run came after the release run, in the
 same clone, since the step runner did not start it behind the failing partition; it now does),
 and each failed item is in signoff/pending. The kit's global Metal2 and Metal3 density after fill stays under 35% (30.9% and 34.2% in the
-partition) after four attempts, the die aim at 64.9% utilization included (Metal2 33.9% on a
-die of about 5.75 mm²), so the aim of 5.40 mm² and the density rule are not met together in
+partition) after five attempts, the die aim at 64.9% utilization included (Metal2 33.9% on a
+die of about 5.75 mm²) and Metal2 drawn into the power grid (which took sites from the
+cells or upright Metal2 from routing), so the aim of 5.40 mm² and the density rule are not met together in
 this flow (runs/area_recovery.rst, Density); the top's LVS and levels checks and the SRAM pin
 grid markers follow the partition. Releases 1.3, 1.2, 1.1 and 1.0 are commits `64eaf06`,
 `694bd80`, `d78f136` and `fd05485`. CI, which builds three chains on a pool of the machine's
@@ -71,7 +72,7 @@ corner) in ns, without the fill except in its own row.
 
 ## Open items
 
-- the compact derivative's Metal2 and Metal3 density after fill is under the kit's 35% at both levels after four attempts, so its levels are not signed off
+- the compact derivative's Metal2 and Metal3 density after fill is under the kit's 35% at both levels after five attempts, so its levels are not signed off
 - the compact top's LVS of the partition, its levels check and 10,240 SRAM Metal1 pin markers follow the partition's failing sign-off
 - the compact top's global route still has 22 gcell edges over capacity at the channel mouths, as release 1.3's top had; the router clears them
 - the compact partition's detailed route started with 3 gcell edges one track over capacity, beside the bank corridor
