@@ -57,7 +57,12 @@ pass at both levels in the release run: flat timing +0.244 / +0.018 ns, +0.142 /
 +0.003 ns with the fill grounded, SRAM leads 0.712 to 0.738 ns (0.717 to 0.755 ns with
 the fill), hold cells 0.207% of the block, clock gating +0.795 / +0.144 ns.
 
-CI, with the three chains, passed in 2,812 s on a clean clone of ``f68c2c8``, on its
+CI, with the three chains, passed alone in 4,101 s on a clean clone of ``b5d4f40``
+(documents and records only since release 1.4), over the plan's 60 minutes, with 324
+CPU minutes used in 68 minutes, about 4.7 of the 15 cores on average, since each tool
+run holds its declared threads in the pool. What CI runs is unchanged since
+``a330367`` (later commits change documents, records and the wording of one pending
+row), and the same steps had run faster on the machine of the earlier runs: in 2,812 s on a clean clone of ``f68c2c8``, on its
 own, in 3,606 s on ``3e05c4f`` with the compact top's release sign-off beside it, and
 alone in 2,974 s on ``a330367`` (release 1.4's records). In release 1.3 CI passed in 1,571 s (26 minutes) on a clean clone of ``f8d2bea`` (release 1.3's
 record after ``64eaf06``, docs only) with nothing beside it, and in 2,808 s on

@@ -32,8 +32,11 @@ cells or upright Metal2 from routing), so the aim of 5.40 mm² and the density r
 this flow (runs/area_recovery.rst, Density); the top's LVS and levels checks and the SRAM pin
 grid markers follow the partition. Releases 1.3, 1.2, 1.1 and 1.0 are commits `64eaf06`,
 `694bd80`, `d78f136` and `fd05485`. CI, which builds three chains on a pool of the machine's
-cores, passed alone in 2,974 s on `a330367`, after the release record, and in 3,606 s on
-`3e05c4f` with the compact top's release sign-off beside it. The full results, open items and pictures are in
+cores, passed alone in 4,101 s (68 minutes, over the plan's 60) on `b5d4f40`. What CI runs
+is unchanged since `a330367` (later commits change documents, records and the wording of one
+pending row), which had passed alone in 2,974 s after the release record
+(`3e05c4f` in 3,606 s with the compact top's release sign-off beside it), so the
+difference lies in the machine that ran it. The full results, open items and pictures are in
 doc/results.rst, each release's changes in doc/release_notes.rst.
 
 ## Targets and measured results
@@ -74,6 +77,7 @@ corner) in ns, without the fill except in its own row.
 
 - the compact derivative's Metal2 and Metal3 density after fill is under the kit's 35% at both levels after five attempts, so its levels are not signed off
 - the compact top's LVS of the partition, its levels check and 10,240 SRAM Metal1 pin markers follow the partition's failing sign-off
+- CI took 4,101 s alone on `b5d4f40`, over the plan's 60 minutes: its tool runs reserve their declared threads in the pool, and it used 324 CPU minutes in 68 minutes of wall time, about 4.7 of the 15 cores on average
 - the compact top's global route still has 22 gcell edges over capacity at the channel mouths, as release 1.3's top had; the router clears them
 - the compact partition's detailed route started with 3 gcell edges one track over capacity, beside the bank corridor
 - the low-power derivative's top keeps its 1.929% of hold cells; the cause and its fix are in the compact top (runs/area_recovery.rst)
