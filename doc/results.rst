@@ -62,7 +62,16 @@ CI, with the three chains, passed alone in 4,101 s on a clean clone of ``b5d4f40
 CPU minutes used in 68 minutes, about 4.7 of the 15 cores on average, since each tool
 run holds its declared threads in the pool. What CI runs is unchanged since
 ``a330367`` (later commits change documents, records and the wording of one pending
-row), and the same steps had run faster on the machine of the earlier runs: in 2,812 s on a clean clone of ``f68c2c8``, on its
+row). CI of ``4194545`` on a clean clone passed in 4,108 s, with the pool and each
+holder's processor time sampled every 15 s beside it (a sampler outside the
+repository, which counts only processes that live across two samples): the pool held
+9.7 of its 15 threads on average and the load averaged 5.1. The test's three sign-off
+runs held 4 threads each for their first 10 to 20 minutes with about one core busy in
+each; the released partition's layout started about 20 minutes in, behind them and the
+derivatives' chains; and from about 31 to 54 minutes in the released top's layout and
+then the ECO chain, which the later steps need, held 8 threads with at most one other
+run beside them, which left 7 free most of that time. The same steps had run faster on the machine of the
+earlier runs: in 2,812 s on a clean clone of ``f68c2c8``, on its
 own, in 3,606 s on ``3e05c4f`` with the compact top's release sign-off beside it, and
 alone in 2,974 s on ``a330367`` (release 1.4's records). In release 1.3 CI passed in 1,571 s (26 minutes) on a clean clone of ``f8d2bea`` (release 1.3's
 record after ``64eaf06``, docs only) with nothing beside it, and in 2,808 s on

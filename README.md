@@ -77,7 +77,7 @@ corner) in ns, without the fill except in its own row.
 
 - the compact derivative's Metal2 and Metal3 density after fill is under the kit's 35% at both levels after five attempts, so its levels are not signed off
 - the compact top's LVS of the partition, its levels check and 10,240 SRAM Metal1 pin markers follow the partition's failing sign-off
-- CI took 4,101 s alone on `b5d4f40`, over the plan's 60 minutes: its tool runs reserve their declared threads in the pool, and it used 324 CPU minutes in 68 minutes of wall time, about 4.7 of the 15 cores on average
+- CI took 4,101 s alone on `b5d4f40` and 4,108 s on `4194545`, over the plan's 60 minutes; in the second run the pool held 9.7 of its 15 threads on average and the machine's load was 5.1, since the released chain's stages waited behind the test's sign-off runs (4 threads each, mostly one busy) and the derivatives' chains, and the released top and the ECO chain then ran with 7 threads free for most of 23 minutes (doc/results.rst); the schedule is not changed
 - the compact top's global route still has 22 gcell edges over capacity at the channel mouths, as release 1.3's top had; the router clears them
 - the compact partition's detailed route started with 3 gcell edges one track over capacity, beside the bank corridor
 - the low-power derivative's top keeps its 1.929% of hold cells; the cause and its fix are in the compact top (runs/area_recovery.rst)
