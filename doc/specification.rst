@@ -210,11 +210,10 @@ Full rate (at most 400 cycles a 40-hit event) is specified up to 12 pattern rows
 (48 entries), measured as the mean interval between results over a sustained run of
 40-hit events, with neither the sources nor the result stream stalling, and each
 event refitting four candidates in three passes. A 16-row pattern runs at about 460
-cycles an event (DR-5). The refit of an event is 12 solves at about 150 cycles over
-the lanes' solvers, with a hit sweep a pass: about 700 cycles at three lanes, inside
-the 1,492-cycle window; at one lane the refit of a 40-hit event takes about 1,400
-engine cycles, so events with few pattern rows are refit-bound at about 360 cycles an
-event (DR-8).
+cycles an event (DR-5). The refit of an event is 12 solves of 113 cycles over the
+lanes' solvers, with a hit sweep a pass. At one lane, the built count, the refit of a
+40-hit event takes about 1,400 engine cycles, inside the 1,492-cycle window, so events
+with few pattern rows are refit-bound at about 360 cycles an event (DR-8).
 
 Sizing
 ------
