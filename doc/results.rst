@@ -70,7 +70,19 @@ runs held 4 threads each for their first 10 to 20 minutes with about one core bu
 each; the released partition's layout started about 20 minutes in, behind them and the
 derivatives' chains; and from about 31 to 54 minutes in the released top's layout and
 then the ECO chain, which the later steps need, held 8 threads with at most one other
-run beside them, which left 7 free most of that time. The same steps had run faster on the machine of the
+run beside them, which left 7 free most of that time. CI of ``49db625``
+(documents only after ``8d77939``) passed on a clean clone in 4,841 s, with the pool
+sampled every 10 s from 2 minutes in (a sampler outside the repository): the pool's
+reservations averaged 10.1 of 15 threads and the load 5.1. The test's three sign-off
+runs took 12 threads in the first minute and held them for 6 to 18 minutes. The
+released partition's floorplan, which asks 8, waited about 19 minutes: the compact
+chain's 7-thread stages took the threads that the first test run left, and it then ran
+in turn with the low-power partition's stages, since two 8-thread stages do not fit in
+15. The group of the test and the released layouts ended 2,615 s in. The ECO chain's
+first layout stage then waited 4 minutes behind the released levels' two sign-off
+subsets (8 threads), and the chain held 8 threads for 11 minutes at a load of about
+1.2. The steps after it, from 3,683 s to the end, held 4 to 13 threads. The sum of the
+reservations over the run, spread over 15 threads, comes to about 55 minutes. The same steps had run faster on the machine of the
 earlier runs: in 2,812 s on a clean clone of ``f68c2c8``, on its
 own, in 3,606 s on ``3e05c4f`` with the compact top's release sign-off beside it, and
 alone in 2,974 s on ``a330367`` (release 1.4's records). In release 1.3 CI passed in 1,571 s (26 minutes) on a clean clone of ``f8d2bea`` (release 1.3's
