@@ -57,37 +57,36 @@ pass at both levels in the release run: flat timing +0.244 / +0.018 ns, +0.142 /
 +0.003 ns with the fill grounded, SRAM leads 0.712 to 0.738 ns (0.717 to 0.755 ns with
 the fill), hold cells 0.207% of the block, clock gating +0.795 / +0.144 ns.
 
-CI, with the three chains, passed alone in 4,101 s on a clean clone of ``b5d4f40``
-(documents and records only since release 1.4), over the plan's 60 minutes, with 324
-CPU minutes used in 68 minutes, about 4.7 of the 15 cores on average, since each tool
-run holds its declared threads in the pool. What CI runs is unchanged since
-``a330367`` (later commits change documents, records and the wording of one pending
-row). CI of ``4194545`` on a clean clone passed in 4,108 s, with the pool and each
-holder's processor time sampled every 15 s beside it (a sampler outside the
-repository, which counts only processes that live across two samples): the pool held
-9.7 of its 15 threads on average and the load averaged 5.1. The test's three sign-off
-runs held 4 threads each for their first 10 to 20 minutes with about one core busy in
-each; the released partition's layout started about 20 minutes in, behind them and the
-derivatives' chains; and from about 31 to 54 minutes in the released top's layout and
-then the ECO chain, which the later steps need, held 8 threads with at most one other
-run beside them, which left 7 free most of that time. CI of ``49db625``
-(documents only after ``8d77939``) passed on a clean clone in 4,841 s, with the pool
-sampled every 10 s from 2 minutes in (a sampler outside the repository): the pool's
-reservations averaged 10.1 of 15 threads and the load 5.1. The test's three sign-off
-runs took 12 threads in the first minute and held them for 6 to 18 minutes. The
-released partition's floorplan, which asks 8, waited about 19 minutes: the compact
-chain's 7-thread stages took the threads that the first test run left, and it then ran
-in turn with the low-power partition's stages, since two 8-thread stages do not fit in
-15. The group of the test and the released layouts ended 2,615 s in. The ECO chain's
-first layout stage then waited 4 minutes behind the released levels' two sign-off
-subsets (8 threads), and the chain held 8 threads for 11 minutes at a load of about
-1.2. The steps after it, from 3,683 s to the end, held 4 to 13 threads. The sum of the
-reservations over the run, spread over 15 threads, comes to about 55 minutes. The same steps had run faster on the machine of the
-earlier runs: in 2,812 s on a clean clone of ``f68c2c8``, on its
-own, in 3,606 s on ``3e05c4f`` with the compact top's release sign-off beside it, and
-alone in 2,974 s on ``a330367`` (release 1.4's records). In release 1.3 CI passed in 1,571 s (26 minutes) on a clean clone of ``f8d2bea`` (release 1.3's
-record after ``64eaf06``, docs only) with nothing beside it, and in 2,808 s on
-``14a8c13`` with a release run beside it.
+CI builds three chains side by side on a pool of the machine's 15 cores, in which each
+tool run holds the threads that it declares: the released levels at 8 threads (the
+count that built them), the low-power derivative at 8 and the compact derivative at 7.
+Each derivative's routed subsets and own checks start as soon as their inputs exist,
+the compact ones once both derivative chains have ended and the low-power ones once
+the ECO chain has, beside the released levels' last checks (``8ed4219``). CI of
+``8ed4219`` passed on a clean clone in 3,150 s. On the same machine, CI of ``549adc2``,
+which ran the two derivative groups last, passed in 3,301 s. The steps after the
+released levels' routing took 1,276 s against 1,456 s. The group of the test and the
+released layouts, which neither change touched, ended at 1,845 s and 1,874 s in those
+runs, and at 2,096 s in a third run, so a gain of this size lies near the spread between
+runs. That third run also started the ECO chain as soon as the released levels were
+routed, beside the early and floorplan checks, and gained nothing, because its 8-thread
+stages then waited behind the sign-off subsets (1,270 s after routing). It was not kept.
+
+A sampler outside the repository recorded, every 10 s, the pool's holders with the
+processor time of each holder's processes and of those it had waited for. In the run
+of ``549adc2`` the reservations averaged 9.6 of 15 threads and the load 5.6. The test's
+three sign-off runs (12 threads) and the compact chain held the pool for the first 14
+minutes, so the released and low-power partitions' floorplans, which ask 8 threads
+each, waited until 877 s after their synthesis had ended at 17 s and 11 s. The two then
+ran in turn, since two 8-thread stages do not fit in 15 threads, and the same holds for
+the ECO chain's layout stages. The three chains' 8-thread stages therefore run one after
+another, which bounds CI while each level keeps its pinned count. The test's top-level
+sign-off run at 2 threads took 1,220 s beside the end of a CI run, against 857 s at 4
+threads in CI, so the test keeps 4 threads.
+
+On the machines of earlier runs the same steps took 4,841 s on ``49db625``, 4,101 s on
+``b5d4f40`` and 2,974 s on ``a330367`` (release 1.4's records). In release 1.3, with the
+low-power chain only, CI passed in 1,571 s on a clean clone of ``f8d2bea``.
 
 Targets and measured results
 ----------------------------
@@ -343,9 +342,9 @@ marker on the 1.1 layouts of either ECO level (runs/partition_antennas.rst).
 
 CI routes both levels, runs the ECO with its spare cells on them and runs the routed
 sign-off subset at all four levels and the own checks. It also runs the metal-only
-stage, its case and its routed subset with ``frozen``, and the derivative's chain,
-partition then top, beside the frozen chain on six threads of its own, with its
-routed subsets, ``frozen`` and its own checks. CI does not fill.
+stage, its case and its routed subset with ``frozen``, and both derivatives' chains,
+partition then top, with their routed subsets, ``frozen`` and their own checks. CI does
+not fill.
 
 Open items
 ----------
