@@ -71,6 +71,8 @@ runs, and at 2,096 s in a third run, so a gain of this size lies near the spread
 runs. That third run also started the ECO chain as soon as the released levels were
 routed, beside the early and floorplan checks, and gained nothing, because its 8-thread
 stages then waited behind the sign-off subsets (1,270 s after routing). It was not kept.
+CI of ``d0eb538`` (documents only after ``8ed4219``) passed on a clean clone in 3,407 s,
+its first group ending at 2,062 s and the steps after routing taking 1,345 s.
 
 A sampler outside the repository recorded, every 10 s, the pool's holders with the
 processor time of each holder's processes and of those it had waited for. In the run

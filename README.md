@@ -32,8 +32,9 @@ cells or upright Metal2 from routing), so the aim of 5.40 mm² and the density r
 this flow (runs/area_recovery.rst, Density); the top's LVS and levels checks and the SRAM pin
 grid markers follow the partition. Releases 1.3, 1.2, 1.1 and 1.0 are commits `64eaf06`,
 `694bd80`, `d78f136` and `fd05485`. CI, which builds three chains on a pool of the machine's
-cores, passed on a clean clone of `8ed4219` in 3,150 s (52 minutes, under the plan's 60 and
-over its aim of 30); the same steps took 4,841 s on `49db625` on an earlier machine. The
+cores, passed on clean clones of `8ed4219` and `d0eb538` (documents only after it) in 3,150 s
+and 3,407 s (52 and 57 minutes, under the plan's 60 and over its aim of 30); the same steps
+took 4,841 s on `49db625` on an earlier machine. The
 full results, open items and pictures are in doc/results.rst, each release's changes in
 doc/release_notes.rst.
 
@@ -75,7 +76,7 @@ corner) in ns, without the fill except in its own row.
 
 - the compact derivative's Metal2 and Metal3 density after fill is under the kit's 35% at both levels after five attempts, so its levels are not signed off
 - the compact top's LVS of the partition, its levels check and 10,240 SRAM Metal1 pin markers follow the partition's failing sign-off
-- CI takes 3,150 s on a clean clone of `8ed4219`, over the plan's aim of 30 minutes, and took 4,841 s on `49db625` on an earlier machine, over its bound of 60: the three chains' 8-thread layout stages run one at a time, since two do not fit in the 15 threads, and the test's sign-off runs and the compact chain hold the pool for its first 14 minutes (doc/results.rst)
+- CI takes 3,150 to 3,407 s on clean clones of `8ed4219` and `d0eb538`, over the plan's aim of 30 minutes, and took 4,841 s on `49db625` on an earlier machine, over its bound of 60: the three chains' 8-thread layout stages run one at a time, since two do not fit in the 15 threads, and the test's sign-off runs and the compact chain hold the pool for its first 14 minutes (doc/results.rst)
 - the compact top's global route still has 22 gcell edges over capacity at the channel mouths, as release 1.3's top had; the router clears them
 - the compact partition's detailed route started with 3 gcell edges one track over capacity, beside the bank corridor
 - the low-power derivative's top keeps its 1.929% of hold cells; the cause and its fix are in the compact top (runs/area_recovery.rst)
